@@ -83,8 +83,11 @@ port                       dir   meaning
 ``status_config_drop``     out   pulse: a configuration request was dropped at a full queue
 ========================== ===== ==========================================================
 
-A pulse is high for exactly one cycle per event. Two events of one kind in one
-cycle cannot happen, since the decoder finishes at most one packet a cycle.
+A pulse is high for exactly one cycle per event. The decoder finishes at most
+one packet a cycle, so two packet events of one kind never meet. Words lost on
+several lanes in one cycle are reported one a cycle from a backlog that holds
+up to seven, so a long overflow on several lanes reports fewer events than
+words lost.
 The store interface of the plan listed ``store_seq[5:0]``. It carries seven
 bits, because the window check in the block needs the wrap bit.
 
@@ -176,9 +179,11 @@ The receiver does not check the bits given as zero. The CRC is CRC-32 with the
 IEEE 802.3 polynomial, as Ethernet and zlib compute it (reflected form
 ``32'hEDB88320``, initial value all ones, final inversion), over the bytes of
 the packet's flits in order, each flit sent as its 32 bytes from byte 0
-(bits [7:0]) to byte 31, with the CRC field taken as zero. For a store the
+(bits [7:0]) to byte 31, with the CRC field taken as zero. The CRC field holds
+the 32-bit result with its least significant bit in bit 224. For a store the
 message is 64 bytes, header then data. For example, the CRC of a restart
-packet is ``crc32`` of the 32 bytes ``03 00 .. 00``.
+packet is ``crc32`` of the 32 bytes ``03 00 .. 00``, which is
+``32'hD015_5D12``.
 
 Receiving
 ---------
@@ -187,7 +192,8 @@ After a reset, or once alignment is lost, each lane's read side drops words
 until a marker word is at its head. When all four lanes hold a marker at
 their heads, the four markers are taken as one flit at position 0 and the link
 is aligned. A marker that has waited at its head for more than eight cycles
-while another lane has none is dropped, and the search goes on.
+while another lane has none is dropped, and the search goes on. The wait is
+counted in core cycles.
 
 Once aligned, a flit is read in each cycle in which all four lanes hold a
 word. At position 0 all four words must be markers. Otherwise the link counts
@@ -195,9 +201,11 @@ an alignment loss, drops the flit and any packet in progress, and searches
 again. At any other position a marker word is ordinary data.
 
 A packet is dropped if its CRC fails or its type is reserved, and the link
-pulses ``status_crc_error``. A good packet is handled by type.
+pulses ``status_crc_error``. Such a packet counts only as a CRC error, even if
+it would have been dropped for another reason. A good packet is handled by
+type.
 
-- Store: offered to the block on the store port, through a queue of four
+- Store: offered to the block on the store port, through a queue of six
   entries. A store that finds the queue full, or that arrives before a
   restart packet since the last core reset, is dropped and counted
   (``status_store_drop``).
@@ -247,8 +255,8 @@ Slots and commit
 The block holds 64 slots per source. A store of source s with sequence number
 q is written to slot (s, q mod 64) when q lies in the source's window, that is
 when (q - head) mod 128 is less than 64, and the slot is empty. Otherwise it
-is dropped and ``SLOT_DROPS`` counts it. ``head`` starts at 0 after a core
-reset.
+is dropped and ``SLOT_DROPS`` counts it. Both tests are made when the store
+wins its bank, not when it arrives. ``head`` starts at 0 after a core reset.
 
 Whenever the slot at a source's head is full, the block commits the run of full
 slots from the head, up to four at a time, and advances the head. Within a
@@ -263,14 +271,17 @@ Each committed run sends one release message with its source and its length
 
 Stores of one source leave in sequence order over both ports: a transfer is
 offered on its port only when no older transfer of the same source is still
-waiting on either port. Order between sources is free. Each port offers the
-oldest of its waiting transfers that no older transfer of its source holds
-back.
+waiting on either port. Order between sources is free. When a port is free,
+it offers the oldest of its waiting transfers that no older transfer of its
+source holds back at that time, and holds that offer until it is taken, even
+if an older transfer becomes free to leave in the meantime.
 
 Gap status. While a source's head slot is empty and any of its other slots is
 full, the source's gap timer counts cycles. When it reaches 1,024 the source's
 bit in ``GAP_STATUS`` is set. The timer restarts from 0 whenever that
-condition ends. The bit stays set until a configuration write of 1 to it.
+condition ends, and also each time it reaches 1,024, so a gap that stays open
+after its bit is cleared sets the bit again 1,024 cycles later. The bit stays
+set until a configuration write of 1 to it.
 
 Configuration registers
 -----------------------
@@ -312,7 +323,7 @@ two links carry the same slot                  the first written fills it; the s
 a store into a full slot                       dropped and counted in ``SLOT_DROPS``
 configuration requests from four links         served one per cycle, round-robin between links; order free
 gap timer reaches 1,024 as a clear is written  the bit stays set
-counter event in the cycle of a write          the counter is set to the events of that cycle (0 or 1)
+counter event in the cycle of a write          the counter is set to the events of that cycle (0 to 4)
 two transfers of one source on both ports      the older leaves first, whatever the ports' ready
 ============================================== =====================================================================
 
@@ -323,9 +334,12 @@ Resets
 reset                     effect
 ========================= ================================================================================
 ``core_rst_n``            clears every slot, head, queue, counter and status bit of the block and the links.
-                          Assertion and release both take effect at a ``core_clk`` edge, two cycles after the
-                          synchronizer. While it is low, every core-side valid (``store_ready``,
-                          ``config_ready``, ``home<P>_valid``, ``credit_valid``, ``config_rsp_valid``) is low.
+                          Assertion and release both take effect at a ``core_clk`` edge: outputs are low from
+                          the third edge after the pin falls, the block leaves reset at the fourth edge after
+                          it rises, and the links two cycles later.
+                          While it is low, every core-side handshake (``store_valid``, ``store_ready``,
+                          ``config_valid``, ``config_ready``, ``home<P>_valid``, ``credit_valid``,
+                          ``config_rsp_valid``) is low.
                           Afterwards the release messages of sender rule 5 go out, one per cycle.
 ``l<L>_rx_rst<N>_n``      clears that lane's input register, buffer and write pointer. While any lane of a
                           link is in reset, the link's four buffers read as empty and the link searches for a

@@ -1,0 +1,20 @@
+// Address and mask bank, one 256x64 single-port SRAM
+module wcob_sram_meta (
+  input  wire        clk,
+  input  wire        ce,
+  input  wire        we,
+  input  wire [7:0]  addr,
+  input  wire [63:0] wdata,
+  output wire [63:0] rdata
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
