@@ -114,7 +114,9 @@ even, not 0  first flit of a packet, or an idle flit
 Only even positions start a packet, so a flit at an odd position is never read
 as a header. A store takes an even position and the odd one after it. Every
 other packet is one flit, and the transmitter sends an idle flit as the pad
-after it. Position 1, after the marker, is a pad too.
+after it. Position 1, after the marker, is a pad too. The transmitter sends
+idle flits and pads as all zeros, so that they can never look like markers
+while the link searches.
 
 The marker of lane N is the word below. All four lanes must hold their own
 marker word at position 0.
@@ -236,7 +238,9 @@ The block works only with a sender that keeps these rules.
    may send a source's stores on any link and in any order.
 3. The sender keeps every store until it is released. When it reads a gap
    status bit as set, it sends the source's oldest unreleased store again, and
-   clears the bit.
+   clears the bit. A source whose unreleased stores were all lost opens no gap,
+   so the sender also sends the oldest unreleased store again when the source
+   has had no release for 2,000 cycles.
 4. A link has at most two configuration requests outstanding, from the
    request to its response.
 5. After a core reset the block sends a release message with count 0 for
