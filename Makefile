@@ -1,0 +1,108 @@
+include tools/tools.mk
+-include model/model.mk
+
+RTL := $(sort $(wildcard rtl/*.v))
+LINK := build/wcob_link
+TOP := build/wcob
+
+LINK_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 scan_clk
+TOP_CLOCKS := core_clk scan_clk $(foreach link,0 1 2 3,$(foreach lane,0 1 2 3,l$(link)_rx_clk$(lane)))
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl
+LINK_SETUP := $(FLOW_COMMON) flow/wcob_link/setup.tcl constraints/wcob_link.func.sdc
+TOP_SETUP := $(FLOW_COMMON) flow/wcob/setup.tcl constraints/wcob.func.sdc
+
+.PHONY: all link top synth-link floorplan-link place-link abstract-link constraints-link equiv-link \
+	check-link synth-top floorplan-top place-top constraints-top equiv-top check-top check-cases ci-flow \
+	clean-link clean-top
+
+all: link top
+
+link: place-link constraints-link equiv-link check-link
+top: place-top constraints-top equiv-top check-top
+
+# link partition
+
+synth-link: $(LINK)/synth.v
+floorplan-link: $(LINK)/2_floorplan.odb
+place-link: $(LINK)/3_place.odb
+abstract-link: $(LINK)/3_place.lef
+
+$(LINK)/synth.v: $(RTL) constraints/wcob_link.func.sdc tools/synth.tcl
+	mkdir -p $(LINK)
+	$(call synthesize,wcob_link,$(LINK),constraints/wcob_link.func.sdc,$(RTL))
+
+$(LINK)/2_floorplan.odb: $(LINK)/synth.v $(LINK_SETUP) flow/wcob_link/floorplan.tcl \
+		flow/wcob_link/pins.tcl flow/wcob_link/pdn.tcl
+	$(call layout,flow/wcob_link/floorplan.tcl,$(LINK)/2_floorplan.log)
+
+$(LINK)/3_place.odb: $(LINK)/2_floorplan.odb $(LINK_SETUP) flow/wcob_link/place.tcl
+	$(call layout,flow/wcob_link/place.tcl,$(LINK)/3_place.log)
+	cat $(LINK)/3_place.slack.txt
+
+$(LINK)/3_place.lef: $(LINK)/3_place.odb $(LINK_SETUP) flow/wcob_link/abstract.tcl
+	$(call layout,flow/wcob_link/abstract.tcl,$(LINK)/abstract.log)
+
+equiv-link: $(LINK)/3_place.odb
+	$(call prove,wcob_link,$(LINK)/3_place.odb,$(LINK_CLOCKS),$(RTL))
+
+constraints-link: $(LINK)/3_place.odb
+	for mode in func shift; do \
+		LEVEL=wcob_link MODE=$$mode $(call layout,scripts/check_constraints.tcl,$(LINK)/constraints.$$mode.log); \
+	done
+
+check-link: $(LINK)/3_place.odb
+	LEVEL=wcob_link $(call layout,scripts/check_floorplan.tcl,$(LINK)/check_floorplan.log)
+	grep '^FAIL\|^ok' $(LINK)/check_floorplan.log
+
+# top
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+
+$(TOP)/synth.v: $(RTL) constraints/wcob.func.sdc tools/synth.tcl
+	mkdir -p $(TOP)
+	$(call synthesize,wcob,$(TOP),constraints/wcob.func.sdc,$(RTL))
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LINK)/3_place.lef $(TOP_SETUP) flow/wcob/floorplan.tcl \
+		flow/wcob/pins.tcl flow/wcob/macros.tcl flow/wcob/regions.tcl flow/wcob/pdn.tcl
+	$(call layout,flow/wcob/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/wcob/place.tcl $(LINK)/3_place.odb
+	$(call layout,flow/wcob/place.tcl,$(TOP)/3_place.log)
+	cat $(TOP)/3_place.slack.txt
+
+equiv-top: $(TOP)/3_place.odb
+	$(call prove,wcob,$(TOP)/3_place.odb,$(TOP_CLOCKS),$(RTL))
+
+constraints-top: $(TOP)/3_place.odb
+	LEVEL=wcob MODE=func $(call layout,scripts/check_constraints.tcl,$(TOP)/constraints.func.log)
+
+check-top: $(TOP)/3_place.odb
+	LEVEL=wcob $(call layout,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
+	grep '^FAIL\|^ok' $(TOP)/check_floorplan.log
+
+# The checks must reject the bad inputs kept for them
+check-cases: $(LINK)/3_place.odb
+	mkdir -p build/flow_scratch
+	if LEVEL=wcob_link LAYOUT=tests/cases/floorplan_bad_link.def \
+		$(call layout_run,scripts/check_floorplan.tcl,build/flow_scratch/check_bad_link.log); then \
+		echo "the floorplan check passed a bad layout"; exit 1; fi
+	grep '^FAIL' build/flow_scratch/check_bad_link.log
+	for case in unmatched unconstrained; do \
+		if LEVEL=wcob_link MODE=func SDC=tests/cases/wcob_link_$$case.sdc \
+			$(call layout_run,scripts/check_constraints.tcl,build/flow_scratch/check_$$case.log); then \
+			echo "the constraint check passed tests/cases/wcob_link_$$case.sdc"; exit 1; fi; \
+		grep '^Error' build/flow_scratch/check_$$case.log; \
+	done
+
+# continuous integration: the partition through placement, proved and checked,
+# and the top's netlist for the early sign-off run
+ci-flow: place-link constraints-link equiv-link check-link check-cases synth-top
+
+clean-link:
+	rm -rf $(LINK)
+
+clean-top:
+	rm -rf $(TOP)

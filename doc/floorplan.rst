@@ -1,0 +1,247 @@
+Floorplan and clocking
+======================
+
+Cuphea-WCOB is a strip under the PHY column. The four link partitions
+(``u_link0`` to ``u_link3``, west to east) sit in a row along its north edge,
+each under the PHY that feeds it. The eight SRAMs sit in one row along the
+south edge, and the top's own logic fills the band between the two rows and
+the space between the SRAM groups. The outline is derived from the
+synthesized cell area, and the numbers below come from the flow's own log
+lines (``floorplan:``) after the first synthesis. The flow prints them again
+whenever the RTL changes, so a new synthesis moves them a little but not the
+method.
+
+All sizes are in um. The fixed numbers of the floorplan live in ``flow/common.tcl``:
+
+================================= =======
+number                            value
+================================= =======
+partition utilization             58 %
+strip aspect ratio (width/height) 4
+channel width (largest)           12
+partition spacing, first guess    8
+SRAM row height                   84
+top die margin                    2.16
+partition die margin              1.08
+================================= =======
+
+Partition outline
+-----------------
+
+The first synthesis of ``wcob_link`` gave 13,365 cells, of which 5,359 are
+registers, with 2,352.8 um2 of cell area. Every plain flop is later swapped
+for its scan twin (DFFHQNx1 is 0.2916 um2, SDFHx1 is 0.3645 um2), so the
+flow sizes the outline from the area with scan flops counted, 2,742.9 um2.
+At 58 % that asks for a core of 4,729 um2.
+
+The shape follows from the top. With four partitions of core width ``w`` and
+height ``h`` in a row, a top margin ``m``, a partition margin ``p``, the
+channel ``c``, the SRAM row ``s`` and partition spacing ``g``, the strip is
+
+* height ``H = 2m + (h + 2p) + c + s``
+* width ``W = 2m + 4 (w + 2p) + 3g``
+
+and ``W = 4H`` gives ``w = h + (6m + 4c + 4s - 3g) / 4 = h + 93.24``.
+Together with ``w h = 4,729`` this gives ``h = 36.46``, which is rounded to an
+even number of rows (36.72, 68 rows), and then ``w = 128.74`` on the common
+grid of sites and M5 tracks (0.432). The partition die is 130.90 x 38.88 with
+the 1.08 margin, and the placed partition ends up at 59.6 % utilization once
+the placer's buffers are in.
+
+Inside the partition each lane owns a quarter of the width (32.7) under its
+own pins: the capture register, the elastic buffer and the short rx_clk tree
+of lane N stay in column N, lane 0 to the west. The core side (deskew, CRC,
+decode and the store queue) fills the south half,
+next to the pins that face the top. The partition routes signals on M2 to M6
+and has no macros.
+
+Partition pins
+--------------
+
+All signal pins are on M5, on its tracks, and the supply pins are the M6
+straps of the partition's grid.
+
+================================================= ======== ===============================
+pins                                              edge     place
+================================================= ======== ===============================
+``rx_data<N>[31:0]``, ``rx_valid<N>``             north    west half of quarter N
+``rx_clk<N>``                                     north    centre of quarter N
+``rx_rst<N>_n``, ``rx_data<N>[63:32]``            north    east half of quarter N
+``core_rst_n``, ``core_clk``, ``scan_clk``        south    centre, ``core_clk`` in the middle
+``store_*``                                       south    from the west end past the centre
+``config_*``, ``status_*``                        south    east of the centre
+``scan_*``, ``test_mode``                         south    east end
+================================================= ======== ===============================
+
+With 67 pins in a 32.7 quarter the lane pins stand about 0.49 apart, and the
+412 south pins about 0.32 apart.
+
+Top outline
+-----------
+
+The top takes the partition's real size from its abstract. The core height is
+the partition (38.88), the channel (12) and the SRAM row (84), rounded down
+to whole rows (134.73), and the die is 139.05 high with the 2.16 margin. Four
+times that, on the 0.432 grid, gives a width of 556.42. What is left over the
+four partitions parts them by 9.50, which is inside the 12 um channel limit.
+The flow stops with an error if the spacing comes out over 12.
+
+=============================== ====================
+item                            size or place
+=============================== ====================
+die                             556.42 x 139.05
+core                            552.10 x 134.73
+partition                       130.90 x 38.88, R0
+partition spacing               9.50
+band under the partitions       11.85
+SRAM row                        84, on the core edge
+commit area between the groups  160 wide
+=============================== ====================
+
+Macro placement
+---------------
+
+The partitions sit flush with the top of the core. Their origins are on the
+0.432 grid, so their pins land on the top's M5 tracks.
+
+The SRAMs form two groups, banks 0 and 1 west of the middle and banks 2 and
+3 east of it, with a 160 um commit area between them. The fakeram pins are
+all on the west edge of the master, so R0 faces them west and MY faces them
+east. Each group is laid out as
+
+::
+
+  data a (MY) | 12 | meta a (R0) over meta b (MY) | 12 | data b (R0)
+
+so the data and meta macro of one bank face the same 12 um logic channel,
+which holds that bank's write muxes and read registers. The two meta macros
+(42 high) stack to the height of a data macro (84). A group is 107.22 wide.
+The west group spans 90.99 to 198.21 and the east group 358.21 to 465.43.
+
+Rows are cut 1.08 beside and 0.54 above and below each macro. The
+channels between SRAMs keep rows of about 10 um, whose endcaps are tap cells,
+so every cell there is within reach of a tap.
+
+The strip is only about a third full, and an unguided placer spreads the
+top's logic over all of it. It then pulls each link FIFO towards its own
+partition, and the write crossbar from the FIFO heads to the banks crosses
+the die twice (we saw 1.1 ns paths in that state). Two guides keep the
+logic where the data flow wants it:
+
+* Soft placement blockages over the south corners outside the SRAM groups
+  keep the logic in the band, the channels and the commit area.
+* The cells that drive each SRAM's inputs (the write data muxes and the bank
+  controls) are held in a region over the channel that the SRAM's pins face.
+  The link FIFO data then crosses to the bank early in the cycle, and only
+  the late bank grant has to reach the channel. Before this region the far
+  data macro of each group missed by 140 to 290 ps.
+
+Top pins
+--------
+
+============================================ ======== =========================================
+pins                                         edge     place
+============================================ ======== =========================================
+``l<L>_rx_*``                                north    right above the partition pin they feed
+``core_clk``                                 south    centre of the die (278.21)
+``core_rst_n``, ``test_mode``                south    beside ``core_clk``
+``home0_*``, ``credit_*``                    south    west half of the commit area
+``config_rsp_*``, ``home1_*``                south    east half of the commit area
+``scan_clk``, ``scan_en``                    south    east of the east SRAM group
+``scan_in[39:8]``, ``scan_out[39:8]``        south    under the partition pin they join, on M7
+``scan_in[7:0]``, ``scan_out[7:0]``          south    under the middle of their chain, on M7
+============================================ ======== =========================================
+
+Each lane pin stands at the x of its partition pin, 2.16 above it, so each
+joins the partition by a short straight M5 wire. The scan pins are on M7,
+which keeps them off the tracks of the dense M5 pins of the home ports. The
+pins of the top's own chains are placed again once the chains are known,
+because the layout tool times the chain wires in functional mode too.
+
+Power
+-----
+
+The partition has M1 and M2 rails, M5 straps (0.12 wide) and M6 straps
+(0.288 wide), both at a 5.4 pitch, and its M6 straps are its supply pins.
+The top has the same rails, M5 and M6 straps at a 10.8 pitch, M7 straps
+(0.544) at 10.8, and an M8 and M9 mesh (1.6 wide) at 21.6. The top's M7
+straps cross the partitions and drop onto their M6 pins, and the M5 straps
+that pass over the SRAMs pick up the SRAMs' M4 supply pins. The M6 to M7
+and M8 to M9 vias are given a wider cut pitch than the grid generator's
+default, which breaks the via spacing rule of the kit.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the south edge. Its trunk runs north into
+the band under the partitions and then east and west along it. The four
+partition ``core_clk`` pins stand at the south centre of each partition,
+70 um (links 1 and 2) and 211 um (links 0 and 3) from the die pin along the
+band, so the near taps get matched delay to reach the four pins within about
+20 ps of each other. Inside a partition the core tree is kept near 150 ps.
+The top balances its own registers to the partition pins plus that latency,
+which keeps skew through the hierarchy under 100 ps and insertion under
+595 ps.
+
+Each ``rx_clk<N>`` pin is in the middle of its lane's quarter of the north
+edge, and its tree stays in that column (350 ps insertion, 80 ps skew). The
+placer keeps each lane in its own column without a fence: in the first
+placement the capture registers, buffer entries, Gray write pointer and its
+synchronizer of lane N all lie within quarter N, and the pointer flops sit
+within about 2 um of their first synchronizer stage. Every bit of a Gray bus
+is then far under 600 ps, and the bits of one bus spread by much less than
+300 ps.
+
+In this phase the clocks are ideal. The tree numbers above are targets for
+clock tree synthesis.
+
+Scan
+----
+
+Every DFFHQN flop is swapped for the SDFH of the same size after the
+floorplan, with SE on ``scan_en``. The flops of the reset synchronizers keep
+their asynchronous reset and stay out of the chains. After a first global
+placement the chains are stitched by position:
+
+======== ============================================================
+chains   flops
+======== ============================================================
+0 to 3   partition, lane 0 to lane 3 (rx_clk domains)
+4 to 7   partition, core side, in four strips west to east
+0 to 7   top, its own flops in eight strips west to east
+8 to 39  the partitions' chains 0 to 7, brought out unchanged
+======== ============================================================
+
+So no chain crosses between clock trees and no lockup latches are needed. A
+chain runs north through the west half of its group and back south through
+the east half, so it starts and ends near the scan pins on the south edge.
+It never ends on the first stage of a synchronizer. The placement stage
+writes the chains in order to ``3_place.chains`` beside the database, one
+line a chain with its number and then its flops from ``scan_in`` to
+``scan_out``, and the top's list names the partitions' flops under
+``u_link<L>/``. The scan shift check reads that list.
+
+Checks
+------
+
+``make check-link`` and ``make check-top`` run ``scripts/check_floorplan.tcl``
+on the placed database. It checks utilization (58 % within 3 points for the
+partition), pin edges and spans, ``core_clk`` and each ``rx_clk<N>`` within
+1 um of their centres, partition order, orientation and spacing, the band and
+SRAM channels (12 um at most), SRAM orientation and pin edges facing at least
+5 um of logic, macro legality and halos, the scan swap and every chain traced
+from ``scan_out`` to ``scan_in``, the routing and supply layers, and the supply
+pins. ``make constraints-link`` and ``make constraints-top`` read each mode's
+constraints on the placed database (the top in functional mode only, see
+below), stop at any name or pattern that matches nothing, and then at any
+port or endpoint that the constraints leave untimed, other than the
+asynchronous resets that only ``set_max_delay`` bounds. ``make check-cases``
+runs both checks on the bad inputs in ``tests/cases/`` (a small layout that
+breaks the floorplan rules, and two constraint files) and fails if either
+check passes one of them.
+
+The top's shift mode is not checked yet. The partition's timing model is
+written from its functional constraints, so in shift mode at the top its
+pins have no scan clock and over a thousand endpoints read as untimed. A
+model written from constraints that carry both the functional clocks and
+``scan_clk`` will close this.
