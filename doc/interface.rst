@@ -245,10 +245,21 @@ The block works only with a sender that keeps these rules.
    request to its response.
 5. After a core reset the block sends a release message with count 0 for
    each source, sources 0 to 15 in order. When the sender sees the first of
-   them, it forgets all unreleased stores, starts every source at sequence
-   number 0 and, on each link, sends restart packets and no stores until a read
-   of ``LINK_STATUS`` over that link shows the link's restart bit.
+   them, it forgets all unreleased stores and starts every source at sequence
+   number 0. On each link it then sends one restart packet followed by a read
+   of ``LINK_STATUS``, and sends no stores there. If the read shows the link's
+   restart bit clear, it sends the next restart and read, and so on. Stores
+   follow once a read shows the bit set. A restart is never sent while an
+   earlier restart's read is outstanding, so no restart can be in flight
+   across a core reset.
 6. Packets start at even positions only, as given above.
+7. Release messages and configuration responses reach the sender in the
+   order the block sent them, so the fabric carries both ports back on one
+   ordered path.
+8. A resent copy of a store must not stay on a link while its source commits
+   64 newer stores. The sender's release round trip, which sets how fast a
+   source can move on, is assumed to be far longer than a store's stay in the
+   block.
 
 A store sent twice, once it has been written into its slot, finds the slot
 valid or outside the window, and is dropped and counted in ``SLOT_DROPS``.

@@ -1,0 +1,225 @@
+Cuphea-WCOB design review
+=========================
+
+The plan was reviewed twice by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it
+and reported only faults they could show. The first review found the twelve
+faults in the first table, the second review the six in the second table,
+and one more was found while the port lists were fixed. The specification
+carries every fix, and no requirement was eased. The protocol models later
+added four rules for the sender, which the specification lists under
+Protocol models.
+
+The last column names the bench run (``test=NAME``), the record in runs/ or
+the check that covers each case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A commit read and a write meet at a far bank. If the read wins in the
+       head-check cycle, the grant and the valid-bit update wait for that
+       cycle's round-robin. Head check, 100 um to the bank, arbitration and
+       back to 256 valid bits come to about 1,040 ps at the slow corner with
+       OCV, all in SLVT, against 913 ps. Selecting a 64:1 window by a binary
+       head adds six more levels.
+     - high
+     - The chosen run is registered and reads its banks one cycle later, so
+       the arbiters see only registered requests. Each source's four window
+       bits are kept in registers.
+     - placed timing of ``wcob`` at the slow corner (runs/), ``make model``
+   * - 2
+     - All sixteen sources start at sequence 0 after a reset, link L
+       carrying sources L, L+4 and so on. With the bank taken from
+       ``seq[1:0]``, all four links write bank 0, then bank 1, in step. Each
+       store costs its bank a write and a read, so the block manages about
+       0.6 stores a cycle against 1.176, and the link queues overflow after
+       about 63 cycles.
+     - high
+     - Bank ``(seq + source) mod 4``, row ``{source, seq[5:2]}``.
+     - ``test=workload`` with sources in step
+   * - 3
+     - Source 2 commits store 7 to sector ``0x200`` (port 0, three entries
+       waiting) and store 8 to sector ``0x201`` (port 1, empty). Store 8
+       leaves two cycles before store 7, so a flag can overtake its payload.
+     - high
+     - Stores of one source leave in sequence order over both ports.
+     - ``test=order`` with unequal queue occupancy, ``make model``
+   * - 4
+     - Store data bits [191:128] equal lane 2's marker word. Deskew sees a
+       marker on one lane, declares alignment lost and drops the packet, and
+       does so again on every resend, so the source's head blocks for good. A
+       data flit equal to all four marker words is taken as a marker.
+     - high
+     - Markers recur at a fixed interval, and once aligned they are only
+       looked for there.
+     - ``test=markers``
+   * - 5
+     - The core is reset while the lanes run. Stores sent before the sender
+       learns of the reset (sequence 37 to 45) fill the cleared slots, the
+       new 37 to 45 are dropped as window violations, and the old data is
+       committed.
+     - high
+     - After reset the credit port sends a count-0 message for each source,
+       and each link drops stores until a restart packet arrives.
+     - ``test=core_reset``, ``make model``
+   * - 6
+     - At four words of lane skew, the early lane writes word k+8 12.8 ns
+       after word k, but the read pointer for word k comes back through both
+       synchronizers only 0.14 to 0.38 ns before that, without wire and Gray
+       bus delay. Any stage added in the loop breaks it, so overflow is
+       flagged, or a word lost, at the promised skew.
+     - high
+     - Skew limit of two words (3.2 ns), no added stage in the pointer loop,
+       overflow judged from synchronized pointers and counted only while
+       aligned.
+     - ``test=skew``, latency bench at the extreme phases
+   * - 7
+     - Source 2's head is 10 (store 10 lost) and 11 to 73 are full. A sender
+       that overruns sends 74, which maps to the empty slot 10, is accepted
+       and commits as 10.
+     - medium
+     - A wrap bit above the six slot bits. A store with
+       ``(seq - head) mod 128`` of 64 or more is dropped and counted.
+     - ``test=window``
+   * - 8
+     - Lane 2 is held in reset for 10 us. Lanes 0, 1 and 3 wait with markers
+       at their heads, fill within 12.8 ns, count overflow some 6,000 times
+       and then align on markers that are 10 us old.
+     - medium
+     - While any lane of a link is in reset, all four read pointers follow
+       their write pointers. A marker that waits longer than the skew limit
+       is dropped.
+     - ``test=lane_reset``
+   * - 9
+     - Stores to every other sector all have address bit 0 clear, so with
+       the port taken from that bit they all go to port 0 at one a cycle,
+       below 1.176.
+     - medium
+     - Port is the XOR of all 32 sector address bits.
+     - ``test=workload`` with strided addresses
+   * - 10
+     - The ``core_clk`` root is at the south centre. The pin of ``u_link1``
+       is 142 um nearer than that of ``u_link0``, so it is clocked 58 to 75
+       ps early at the slow corner. With tree skew the hierarchy exceeds 100
+       ps, and hold from ``u_link1``'s queue to the top's skid register is
+       short by up to 35 ps at the fast corner.
+     - medium
+     - The four partition taps are balanced to within about 20 ps.
+     - skew and insertion report through the hierarchy, flat hold at the
+       fast corner (runs/)
+   * - 11
+     - The top's listed registers come to about 14,600 flops, or 35,000 to
+       40,000 cells with muxes, repeaters and SRAM hold buffers, against
+       18,000. The partition's listed logic is about 10,000 cells against
+       26,000, and the queue depth moves it only 660 cells a step.
+     - medium
+     - The transport and bank input registers are dropped. Both levels are
+       counted at the first synthesis and the planned sizes corrected,
+       without padding or cutting function.
+     - first synthesis of each level (runs/)
+   * - 12
+     - The 5,400 um2 partition outline was sized at 0.12 um2 a cell, but
+       scan flops take 0.36 um2, so utilization would be about 44%. The band
+       between the partitions and the SRAMs came out at 20 um against the
+       12 um channel limit.
+     - medium
+     - The outline is sized from the synthesized area at 58%, and the band
+       above the SRAM row is a channel of at most 12 um.
+     - floorplan check in CI
+
+Second review
+-------------
+
+In each case the fault held for the plan as it stood after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix in the specification
+     - covered by
+   * - 1
+     - After a core reset the sender sends one restart packet. If it arrives
+       before the link has realigned, it is lost, and the link then drops
+       every store the sender sends on it.
+     - high
+     - Each link has a restart-seen bit in ``LINK_STATUS``. The sender
+       repeats the restart and reads the bit until it is set.
+     - ``test=core_reset``, ``make model``
+   * - 2
+     - A store lost to a CRC error or a lane reset was never sent again, so
+       its source's head stayed blocked.
+     - high
+     - The sender keeps every store until it is released, and resends the
+       oldest unreleased store of a source when it reads the source's gap
+       bit. A second copy is dropped and counted.
+     - ``test=crc``, ``test=lane_reset``, ``test=recovery``, ``make model``
+   * - 3
+     - A configuration response held by ``config_rsp_ready`` stalled the
+       decoder, which blocked the stores behind it on the same link until
+       the elastic buffers overflowed.
+     - high
+     - At most two configuration requests outstanding per link, a two-entry
+       request queue in the partition, and a decoder that never waits (a
+       request that finds the queue full is dropped and counted).
+     - ``test=config``
+   * - 4
+     - With each port offering only its oldest entry and queue 0 holding A0,
+       A3, B0, B3 while queue 1 holds A1, A2, B1, B2, the two heads wait on
+       each other at every step, and the block gives one store a cycle for
+       sequential sectors.
+     - medium
+     - Each port offers its oldest transfer that no older transfer of the
+       same source holds back.
+     - ``test=order``, ``make model``
+   * - 5
+     - The reset synchronizer asserted its output asynchronously into flops
+       with synchronous reset. An assertion just before an edge reached some
+       flops in one cycle and others in the next, so an output valid could
+       stay high over state already cleared, and a stale store could reach
+       the L2.
+     - high
+     - Two plain flops follow each reset synchronizer, so assertion is
+       synchronous too.
+     - ``test=core_reset``, four-state reset check
+   * - 6
+     - One corrupted header made the decoder take a data flit as a header,
+       and from then on it took data for headers packet after packet.
+     - high
+     - Packets start only at even flit positions counted from the marker.
+       The marker interval is 256, which is even, and one-flit packets are
+       followed by a pad flit that the decoder ignores.
+     - ``test=crc``, ``test=markers``
+
+Port lists
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The plan's partition port table listed ``store_seq[5:0]``. That drops
+       the wrap bit that the window check of first-review case 7 needs, so
+       an overrun store would again be taken into an empty slot.
+     - medium
+     - The port is ``store_seq[6:0]``.
+     - ``test=window``

@@ -1,0 +1,78 @@
+include = "signoff/wcob_link.limits.toml"
+design = "designs/wcob_link.json"
+
+[files]
+synth = "build/wcob_link/synth.v"
+def = "build/wcob_link/final.def"
+gds = "build/wcob_link/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wcob_link.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcob_link.shift.sdc"]
+
+# Lane data is launched by the PHY on the recovered clock
+[[timing.port]]
+name = "*rx_data*"
+modes = ["func"]
+input_ns = [0.72, 0.72]
+against = "pin"
+
+[[timing.port]]
+name = "*rx_valid*"
+modes = ["func"]
+input_ns = [0.72, 0.72]
+against = "pin"
+
+# The reset pin comes from a register of the top beside the south edge
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+# Store, configuration and status ports face the skid registers of the top beside the south edge
+[[timing.port]]
+name = "store_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "config_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+# Scan ports carry no data in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Shift mode: the tester's side of every port at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.5, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every port is driven and loaded alike
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
