@@ -1,5 +1,8 @@
 include tools/tools.mk
 -include model/model.mk
+-include flow/wcob_link/route.mk
+-include flow/wcob/route.mk
+-include scripts/reports.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 LINK := build/wcob_link
@@ -106,3 +109,37 @@ clean-link:
 
 clean-top:
 	rm -rf $(TOP)
+
+# project checks that need no layout
+
+.PHONY: latency check-reset-x check-scan-cases check-scan-link signoff-bench signoff-early ci
+
+latency:
+	scripts/latency_report.sh
+
+check-reset-x:
+	scripts/reset_x_check.sh wcob_link rtl
+	scripts/reset_x_check.sh wcob rtl
+	scripts/reset_x_check.sh wcob_link rtl tests/cases/reset_x_queue_valid.patch 2>&1 | grep -q 'store_valid unknown'
+
+check-scan-cases:
+	scripts/scan_shift_check.sh -c tests/cases/scan_stitched.chains scan_case tests/cases/scan_stitched.v
+	scripts/scan_shift_check.sh scan_case tests/cases/scan_cut.v 2>&1 | grep -q 'chain 1 is cut after b_second'
+	scripts/scan_shift_check.sh scan_case tests/cases/scan_enable_tied.v 2>&1 | grep -q '2 passed, 1 failed'
+	scripts/scan_shift_check.sh -c tests/cases/scan_swapped.chains scan_case tests/cases/scan_stitched.v 2>&1 | grep -q 'chain 1 differs'
+
+check-scan-link: $(LINK)/3_place.odb
+	scripts/scan_shift_check.sh -c $(LINK)/3_place.chains wcob_link $(LINK)/3_place.v
+
+# sign-off: bench and mutants, and the early run of each level on what CI builds
+
+signoff-bench:
+	signoff run signoff/wcob_link.toml --only lock,design,bench,mutants --out build/signoff/bench_wcob_link
+	signoff run signoff/wcob.toml --only lock,design,bench,mutants --out build/signoff/bench_wcob
+
+signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
+	signoff run signoff/wcob_link.toml --early $(LINK)/3_place.def --out build/signoff/early_wcob_link
+	signoff run signoff/wcob.toml --early $(TOP)/synth.v --out build/signoff/early_wcob
+
+# continuous integration, as the README gives it
+ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-scan-cases latency
