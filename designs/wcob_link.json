@@ -112,7 +112,9 @@
       "+test=core_reset",
       "+test=lane_reset",
       "+test=window",
-      "+test=config"
+      "+test=config",
+      "+test=recovery",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

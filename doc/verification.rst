@@ -22,9 +22,12 @@ part                what it does
 sender              per-source credits and the window of 64, sequence numbers from 0 modulo 128,
                     a copy of every store until it is released, resend on a gap status bit, the
                     restart handshake after a core reset, at most two configuration requests
-                    outstanding per link
+                    outstanding per link, and on request stores issued in batches and sent bank
+                    by bank
 link transmitter    one per link: flit positions, a marker every 256 flits, packets at even
-                    positions only, a pad after every one-flit packet, CRC-32 on every packet
+                    positions only, a pad after every one-flit packet, CRC-32 on every packet.
+                    On request it pauses all four lanes at random, sends a marker as an idle
+                    flit, or pauses some lanes only
 lanes               sixteen clocks at 1.6 ns, each with its own phase. A lane can trail the others
                     by whole words, so the words of one flit arrive up to two words apart
 reference model     the expected stores of each source in sequence order, the merge of every
@@ -53,7 +56,15 @@ source address pattern
 ====== ================================================================
 
 Sources 1 to 3 step by powers of two, and the repeated sectors of sources 2
-and 3 give merges of two and three stores.
+and 3 give merges of two and three stores. Some runs use one pattern for all
+sources instead: consecutive sectors (backpressure, order), each sector
+written four times in a row (order), or addresses that put marker words into
+headers (markers).
+
+Slot (s, q) lies in bank (q + s) mod 4. In a bank batch every source issues
+16 or 24 stores at once and sends them grouped by bank, so that all four
+links write bank 0, then bank 1, and so on. The links then queue stores
+faster than one bank can take them. No other run fills the link queues.
 
 How commits are judged
 ----------------------
@@ -109,23 +120,26 @@ handshake before stores flow. The core clock takes its period from
 polls ``GAP_STATUS`` and resends, and the run waits until every store has been
 released and every request answered.
 
-============== ====================================================== ================================================ ==================
+============== ====================================================== ================================================ ==========
 run            drives                                                 checks                                           covers
-============== ====================================================== ================================================ ==================
+============== ====================================================== ================================================ ==========
 workload       four links at line rate, all home ports ready, link L  ``FIGURE stores_per_kcycle``: stores released    finding 2,
-               carrying sources L, L+4, L+8 and L+12, all 16 sources  over 5,000 cycles after 1,200 of warm-up, per    finding 9,
-               starting at sequence 0 in the same flit slot           1,000 cycles (goal 1,150 or more). All counters  second review
-                                                                      read 0 at the end, ``LINK_STATUS`` is ``0xFF``   case 4
-backpressure   every source on every link, runs of consecutive        per-source order over both ports, stability of   finding 3,
-               sectors, each home port held not ready in turns,       held transfers, no alignment or CRC counts       second review
-               random ready, alternate cycles, both ports stopped                                                      case 4
-gap            source 5 loses sequence 40 and source 0 sequence 70    bit 5 clear about 900 cycles after the gap       second review
-               on the link                                            opens, set after 1,150. Writes of 0 and of       case 2
-                                                                      other bits keep
-                                                                      it, the resend commits in order, a write of 1
-                                                                      clears it. Source 0 recovers by polling
-crc            damaged first copies of stores on every link (data     ``CRC_ERRORS`` of each link equals the packets   second review
-               bit, CRC field bit, header type turned reserved, idle  damaged (a store turned idle is not counted),    case 6
+               carrying sources L, L+4, L+8 and L+12, all 16 sources  over 5,000 cycles after 1,200 of warm-up, per    finding 9
+               starting at sequence 0 in the same flit slot           1,000 cycles (goal 1,150 or more). All counters
+                                                                      read 0 at the end, ``LINK_STATUS`` is ``0xFF``
+backpressure   every source on every link, runs of consecutive        per-source order over both ports, stability of   finding 3
+               sectors, each home port held not ready in turns,       held transfers, no alignment or CRC counts
+               random ready, alternate cycles, both ports stopped
+gap            every source loses sequence 40, source 0 also 70       ``GAP_STATUS`` reads 0 900 cycles after the
+                                                                      first gap opens and ``0xFFFF`` 1,150 cycles
+                                                                      after the last. Writes of 0 and of bit 3 keep
+                                                                      the other bits, the resend of source 5 commits
+                                                                      in order and a write of 1 clears bit 5. Bit 3,
+                                                                      cleared with its gap still open, is set again
+                                                                      1,024 cycles after it first was. The other
+                                                                      sources recover by polling
+crc            damaged first copies of stores on every link (data     ``CRC_ERRORS`` of each link equals the packets
+               bit, CRC field bit, header type turned reserved, idle  damaged (a store turned idle is not counted),
                or restart), reserved types 4 to 15, a damaged         later stores accepted, lost stores recovered by
                configuration packet and a damaged restart             resend, ``SLOT_DROPS`` 0, counters clear on
                                                                       write
@@ -135,12 +149,17 @@ markers        once aligned: marker words in store data and in        every stor
 skew           each link with two words of skew at extreme phases:    ``OVERFLOWS`` and ``ALIGN_LOSS`` read 0, every   finding 6
                a late lane 3, a late lane 0, two late middle lanes,   store commits
                one lane two words late
-core_reset     core reset in mid-traffic at line rate with requests   valids low in reset, the count-0 series, reads   finding 5,
-               outstanding. The sender learns of the reset 60 cycles  of ``IDENT`` and ``LINK_STATUS`` right behind    second review
-               late, so old stores still reach the aligned links.     the first marker (aligned, no restart bit), old  case 1
-               The lanes of link 3 stay silent until the sender has   stores dropped (``STORE_DROPS`` above 0), no
-               begun to restart, so its first restarts and probes     old data committed, the handshake on link 3
-               are lost and repeated                                  completes, ``LINK_STATUS`` ``0xFF``
+core_reset     core reset in mid-traffic at line rate with requests   valids low in reset, the count-0 series, reads   finding 5
+               outstanding, the pin falling 0.3 ns after a core edge  of ``IDENT`` and ``LINK_STATUS`` right behind
+               while the home ports and the response port stall. The  the first marker (aligned, no restart bit), old
+               sender learns of the reset 60 cycles late, so old      stores dropped (``STORE_DROPS`` above 0), no
+               stores still reach the aligned links. The lanes of     old data committed, the handshake on link 3
+               link 3 stay silent until the sender has begun to       completes, ``LINK_STATUS`` ``0xFF``. At both
+               restart, so its first restarts and probes are lost     resets the held valids stay high through the
+               and repeated. A second reset follows, the pin falling  second core edge after the pin falls and are
+               40 ps before an edge and rising 20 ps after one        low after the third, and the first count-0
+                                                                      message comes right after the fifth edge after
+                                                                      the pin rises
 lane_reset     lane 2 of link 0 reset for 2,200 cycles, later lane 0  ``LINK_STATUS`` shows the link unaligned in      finding 8
                of link 3 for 300, at random moments, traffic running  reset and aligned again within one marker
                                                                       interval. ``OVERFLOWS``, ``ALIGN_LOSS``,
@@ -149,24 +168,73 @@ lane_reset     lane 2 of link 0 reset for 2,200 cycles, later lane 0  ``LINK_STA
 window         sources 6 and 9 stall on a full window with an empty   ``SLOT_DROPS`` counts the overrun (seq - head    finding 7
                head slot. Injected: an overrun store, duplicates of   mod 128 = 64), the duplicates and the old store.
                valid slots, a store behind the head, one store on     A first copy at distance 63 is taken. The
-               two links at once                                      replayed stores commit in order with the
-                                                                      sender's data, never the injected data
-config         every register read and written through every link,    exact data of every read, round robin after a    second review
-               unlisted addresses, ``config_rsp_ready`` held low for  hold (all four links among the first five         case 3
+               two links at once, and a duplicate of a full slot in   replayed stores commit in order with the
+               each of the 16 rows (sequence bits [5:2]) on every     sender's data, never the injected data
+               link, 64 in all
+config         every register read and written through every link,    exact data of every read, round robin after a
+               unlisted addresses, ``config_rsp_ready`` held low for  hold (all four links among the first five
                1,500 and 800 cycles while stores run at line rate,    responses), ``CONFIG_DROPS`` and ``STORE_DROPS``
                reserved packets counted, sixteen requests on one      read 0 after the holds, counters clear on write,
                link with responses held                               dropped requests counted exactly
-============== ====================================================== ================================================ ==================
+recovery       the four lanes of a link in phase, all four pausing    aligned with four words of skew and every store
+               together for 1 to 3 words after 8% of flits. Four      released without a resend, never aligned with
+               words of skew with each lane early in turn, then six   six (``LINK_STATUS``). One ``ALIGN_LOSS`` and
+               words on two links at a time. With traffic: one        no CRC error or overflow per link after the
+               marker per link sent as an idle flit, each lane in     missing marker. ``OVERFLOWS`` grows by 1 to 16
+               turn 16 words ahead of the others, then three lanes    for one lane ahead and by 1 to 51 for three.
+               17 words ahead of the fourth. After each overrun the   Every lost store recovered by resend,
+               lanes are reset and start again in step                ``STORE_DROPS`` and ``CONFIG_DROPS`` 0
+order          link L carrying sources L, L+4, L+8 and L+12, every    at least 1,150 stores released per 1,000 cycles
+               source writing consecutive sectors at line rate, all   over 3,000 cycles. The first batch loses
+               ports ready. Then a bank batch of 16 stores per        nothing and needs no resend. In the second
+               source, each sector written four times, and one of 24  every link drops stores (``STORE_DROPS`` above
+                                                                      0), each is resent once by rule 3 and
+                                                                      ``SLOT_DROPS`` equals the resends beyond the
+                                                                      drops
+============== ====================================================== ================================================ ==========
 
 Findings are those of the design review, numbered as there. Findings 1 and
 10 to 12 are closed by timing, skew and floorplan checks, not by these runs.
 The partition is tested where it stands, as ``dut.u_link0``, and link 0
 carries every kind of traffic above, including a lane reset.
 
-The sender in the lane_reset run resends every unreleased store of a source
-when its gap bit is seen, and also after 2,000 cycles without a release.
-Rule 3 alone cannot recover a source whose unreleased stores were all lost on
-one link, because no slot of that source is full and no gap opens.
+The cases of the second review each have a directed check:
+
+==== ====================================================== =============================================================
+case subject                                                directed check
+==== ====================================================== =============================================================
+1    restart lost before realignment                        core_reset: the restarts and probes on link 3 are lost while
+                                                            its lanes are silent, and the handshake still completes
+2    lost store recovered by resend                         gap: each source's missing store, resent, commits in order.
+                                                            order: every store dropped at a full link queue is resent
+                                                            exactly once
+3    stalled configuration response with stores at line     config: the response port held for 1,500 and 800 cycles, no
+     rate                                                   request or store dropped
+4    order rule throughput for sequential sectors           order: 1,150 stores per 1,000 cycles with every source on
+                                                            consecutive sectors, which alternate between the ports
+5    reset assertion synchronous                            core_reset: held valids fall at the third core edge after
+                                                            the pin falls, for a pin 0.3 ns after an edge and 40 ps
+                                                            before one
+6    corrupted header type not desynchronizing the decoder  crc: headers turned reserved, idle or restart, and the
+                                                            following stores accepted
+==== ====================================================== =============================================================
+
+The sender in the lane_reset and recovery runs resends every unreleased store
+of a source when its gap bit is seen, and also after 2,000 cycles without a
+release. Rule 3 alone cannot recover a source whose unreleased stores were all
+lost on one link, because no slot of that source is full and no gap opens.
+The order run keeps to rule 3 alone, so that every resend answers exactly one
+lost store, and sends new stores after the overrun so that every lost store
+leaves a gap.
+
+The skew limits in the recovery run follow from the marker wait. With the
+lanes in phase, a marker four words (6.4 ns) ahead waits about seven core
+cycles and a marker six words (9.6 ns) ahead about ten, so the first pattern
+must align and the second never can. An overflow is made by letting one lane
+run 16 words ahead while the others pause, more than its buffer and head
+register hold. The bench cannot tell how full the buffer was when the pause
+began, so it bounds the count rather than predicting it. It was 8 to 12 per
+lane at 941 ps.
 
 Lane-to-core latency
 --------------------
@@ -208,31 +276,104 @@ check), and configuration read data corrupted (config fails). Before the runs
 were settled, the crc run caught a bench fault of its own, a damaged bit that
 was drawn twice and so left some packets intact.
 
+The later checks were seen to fail in the same way. A scratch copy of the RTL
+whose reset synchronizer had lost one plain flop, or whose synchronizer output
+was gated by the pin, failed core_reset at the edge checks. The mutant netlist
+of the first sign-off run, rebuilt with the new bench, fails the run named in
+the table under "Coverage and mutants" for every mutant listed there.
+Building the order run also found a bench fault. The sender stopped sending a
+batch once new stores were switched off, and the stores it never sent looked
+lost until it finished every batch it had begun.
+
 Not checked
 -----------
 
-- A counter reaching 65,535, which needs about 220,000 cycles of errors.
+- A counter reaching 65,535. The link counters need about 220,000 cycles of
+  errors, and ``SLOT_DROPS`` about 55,000 cycles of duplicate stores on all
+  four links.
 - A gap timer that reaches 1,024 in the cycle of a clear, and a counter event
   in the cycle of a write. The bench cannot place a configuration write on an
   exact core cycle from the lanes.
+- A configuration request that reaches a full link queue in the cycle an
+  entry leaves it. Whether it is taken or dropped depends on the exact core
+  cycle, and either way the count of answered and dropped requests adds up.
 - Two sources writing one sector. The monitor tells sources apart by address,
   so sources never share one.
-- Whether a gap bit that is cleared while its gap stays open is set again.
-  The sender clears a bit only after the resent store has moved the head.
+- The exact number of lane words lost to an overflow. The bench does not know
+  how full a buffer was when the other lanes paused, so it bounds the count.
 
 Coverage and mutants
 --------------------
 
-All runs together take about 12 seconds in Verilator (1 to 1.7 seconds
-each), and all pass in the simulator of tools/ as well. The config run starts
-with sixteen shift cycles on ``scan_clk`` under reset, so the clock root
-multiplexers see both inputs. Line and branch coverage is read from the
-sign-off coverage report once the RTL is frozen, and every uncovered line
-gets either a run that reaches it or an exclusion with its reason. Expected
-holes are the counter saturation branch and the scan outputs.
+All twelve runs together take about 9 seconds in Verilator (0.4 to 1.2
+seconds each, 7.4 seconds of simulation by the sign-off's count), and all
+pass in the simulator of tools/ as well. They also pass from other seeds and
+from random and all-ones register starts, as the gate-level runs use. The
+config run starts with sixteen shift cycles on ``scan_clk`` under reset, so
+the clock root multiplexers see both inputs.
 
-Mutants are drawn by the sign-off tool from the first landing whose runs
-pass. The error injection in crc, window, lane_reset and config exercises
-the counters, drop paths and enables that the mutant draw favours. A
-surviving mutant is answered with a sharper check in the run that comes
+The figures below come from the sign-off coverage and mutant checks, first
+with the ten original runs and then with all twelve and the added checks.
+
+=========== ========== ================ ================ ============ ============
+level       runs       lines            branches         mutants      control
+=========== ========== ================ ================ ============ ============
+wcob_link   ten        100 % (135)      96.6 % (56/58)   25 of 30     14 of 20
+wcob_link   twelve     100 % (135)      100 % (58/58)    29 of 30     18 of 20
+wcob        ten        99.3 % (446/449) 97.7 % (172/176) 24 of 30     15 of 20
+wcob        twelve     99.6 % (447/449) 99.4 % (175/176) 29 of 30     19 of 20
+=========== ========== ================ ================ ============ ============
+
+The bars are 90 % for lines and branches, 26 of 30 and 14 of 20. The mutant
+check takes about 2.5 minutes for the partition and 9 minutes for the top.
+
+The one hole left in coverage is the branch that stops ``SLOT_DROPS`` at
+65,535 (``wcob_config_regs``, lines 128 and 129), which no run of this length
+can reach.
+
+The mutants that the ten runs let through, and the check that now catches
+each of them, are these (numbers as in the sign-off's list for each level):
+
+========== ======================================================= =====================================
+mutant     change                                                  caught by
+========== ======================================================= =====================================
+link 7     overflow toggle of lane 0 never seen in the core        recovery, ``OVERFLOWS`` per lane
+link 15    overflow backlog held in reset                          recovery, ``OVERFLOWS`` per lane
+link 20    marker wait counter expiring after one cycle            recovery, four words of skew
+link 26    alignment kept after a missing marker                   recovery, one ``ALIGN_LOSS``
+link 96    spurious store queue loads                              order, data of the first batch
+link 99    store queue entry 1 reloaded without a pop              order, first batch lossless
+link 101   store queue entry 4 reloaded without a pop              order, first batch lossless
+link 104   alignment loss never reported                           recovery, one ``ALIGN_LOSS``
+top 0      lane 3 of link 0 reporting overflows while its toggle   recovery, ``OVERFLOWS`` bound
+           is high
+top 5      position 0 never checked for markers on link 3          recovery, one ``ALIGN_LOSS``
+top 16     write pointer bit of a lane stuck in its synchronizer   recovery, a lane idle for four words
+top 20     slot test blind to row 0 of link 0                      window, duplicates in every row
+top 26     marker wait counter expiring after four cycles          recovery, four words of skew
+top 91     ``ALIGN_LOSS`` of link 1 counting from 4,096            recovery, one ``ALIGN_LOSS``
+top 99     gap timer of source 11 never counting                   gap, every source
+top 105    missing marker never seen on link 1                     recovery, one ``ALIGN_LOSS``
+top 110    lane 3 of link 0 never counting an overflow             recovery, ``OVERFLOWS`` per lane
+========== ======================================================= =====================================
+
+Five survive. None of them changes a port of the block that the bench can
+read at a cycle it can choose.
+
+- top 9 drops a configuration request that reaches a full queue of link 0 in
+  the cycle an entry leaves it (see "Not checked").
+- top 106 reloads the header CRC result of link 2 in every cycle instead of
+  after each header. The CRC state changes only after a flit, so the value
+  read after the odd flit is still the header's. No input was found that
+  changes an output, but the proof did not finish in its minute.
+- link 18 loads an idle header with its pad into a free store queue entry,
+  which is never committed. Only the partition's store data changes, while
+  ``store_valid`` is low.
+- link 92 keeps the partition's ``config_valid`` high for one more cycle into
+  a core reset, when the block's receive stage already holds
+  ``config_ready`` low.
+- link 105 reloads configuration queue entry 0 from an empty entry 1, which
+  changes the request fields only while ``config_valid`` is low.
+
+A surviving mutant is answered with a sharper check in the run that comes
 closest to it, never by removing a check.

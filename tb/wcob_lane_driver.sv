@@ -28,6 +28,13 @@ package wcob_lane_driver_pkg;
     // flits are generated but never reach the lanes
     bit muted;
 
+    // pauses of all four lanes together, in percent of flits
+    int pause_percent;
+
+    // markers sent as idle flits
+    int markers_to_skip;
+    int markers_sent;
+
     logic [255:0] held_flit;
     bit held_valid;
     lane_word_t lane_queue[4][$];
@@ -43,6 +50,9 @@ package wcob_lane_driver_pkg;
       held_valid = 0;
       quiet_until_marker = 0;
       muted = 0;
+      pause_percent = 0;
+      markers_to_skip = 0;
+      markers_sent = 0;
     endfunction
 
     // A delayed lane emits idle lane cycles first, so its words of every
@@ -50,6 +60,21 @@ package wcob_lane_driver_pkg;
     function void delay_lane(int lane, int words);
       for (int k = 0; k < words; k++)
         lane_queue[lane].push_back({1'b0, 64'd0, -32'sd1});
+    endfunction
+
+    function void pause(int words);
+      for (int lane = 0; lane < 4; lane++)
+        delay_lane(lane, words);
+    endfunction
+
+    // Words still queued are dropped, so every lane starts again with the
+    // same flit. Used while the lanes are held in reset.
+    function void restart_lanes(int delays [4]);
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_queue[lane].delete();
+        delay_lane(lane, delays[lane]);
+      end
+      held_valid = 0;
     endfunction
 
     function void start();
@@ -84,6 +109,11 @@ package wcob_lane_driver_pkg;
       logic [255:0] flit;
       if (position == 0) begin
         flit = marker_flit();
+        if (markers_to_skip > 0) begin
+          flit = '0;
+          markers_to_skip--;
+        end
+        markers_sent++;
         quiet_until_marker = 0;
       end else if (held_valid) begin
         flit = held_flit;
@@ -107,6 +137,8 @@ package wcob_lane_driver_pkg;
       end
       for (int lane = 0; lane < 4; lane++)
         lane_queue[lane].push_back({1'b1, flit[64*lane +: 64], flit_count});
+      if (pause_percent > 0 && ($urandom % 100) < pause_percent)
+        pause(1 + $urandom % 3);
       flit_count++;
       position = (position + 1) % MARKER_INTERVAL;
     endfunction

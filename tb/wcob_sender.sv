@@ -18,6 +18,7 @@ package wcob_sender_pkg;
   localparam int ADDRESS_MIXED = 0;
   localparam int ADDRESS_RUNS = 1;
   localparam int ADDRESS_MARKERS = 2;
+  localparam int ADDRESS_QUADS = 3;
 
   // ways to damage the first copy of a store
   localparam int DAMAGE_DATA_BIT = 1;
@@ -66,6 +67,11 @@ package wcob_sender_pkg;
     int damage_plan[4][$];
     bit resend_all_on_gap;
 
+    // Stores issued in batches and sent bank by bank, so that every link
+    // writes the same bank at the same time. Slot (s, q) is in bank (q + s) mod 4.
+    int bank_batch;
+    int send_order[16][$];
+
     // links
     bit restart_mode[4];
     bit probe_outstanding[4];
@@ -99,6 +105,9 @@ package wcob_sender_pkg;
     int clear_epoch[16];
     int clear_cycle[16];
 
+    // cycle at which each source issued a given count of stores
+    int issue_cycle[int];
+
     // counts for checks
     int stores_sent;
     int resends_sent;
@@ -113,6 +122,7 @@ package wcob_sender_pkg;
       store_percent = 100;
       address_mode = ADDRESS_MIXED;
       resend_all_on_gap = 0;
+      bank_batch = 0;
       gap_polling = 0;
       gap_poll_interval = 400;
       gap_poll_link = 0;
@@ -158,6 +168,8 @@ package wcob_sender_pkg;
           offset = 28'h0100 * 28'(source + 1) + 28'(index);
         ADDRESS_MARKERS:
           offset = 28'(index / 2);
+        ADDRESS_QUADS:
+          offset = 28'h0100 * 28'(source + 1) + 28'(index / 4);
         default:
           case (source % 4)
             0: offset = 28'h40000 + 28'(index);
@@ -221,22 +233,64 @@ package wcob_sender_pkg;
       return source * 65536 + index;
     endfunction
 
+    function int issue_time(int source, int count);
+      return issue_cycle.exists(key(source, count)) ? issue_cycle[key(source, count)] : -1;
+    endfunction
+
+    function store_t issue(int s);
+      store_t store;
+      store = make_store(s, issued[s]);
+      unreleased[s].push_back(store);
+      reference.add_store(store);
+      issued[s]++;
+      issue_cycle[key(s, issued[s])] = cycle;
+      return store;
+    endfunction
+
+    function void issue_batch(int s);
+      if (issued[s] - released[s] + bank_batch > WINDOW)
+        return;
+      for (int k = 0; k < bank_batch; k++)
+        void'(issue(s));
+      for (int bank = 0; bank < 4; bank++)
+        for (int index = issued[s] - bank_batch; index < issued[s]; index++)
+          if ((index + s) % 4 == bank)
+            send_order[s].push_back(index);
+    endfunction
+
+    function bit batch_waiting(int link);
+      for (int s = 0; s < 16; s++)
+        if (link_source[link][s] && send_order[s].size() > 0)
+          return 1;
+      return 0;
+    endfunction
+
     function packet_t new_store(int link);
       packet_t idle;
       idle = '0;
       for (int k = 0; k < 16; k++) begin
         int s;
         s = (round_robin[link] + k) % 16;
+        if (link_source[link][s] && bank_batch > 0) begin
+          packet_t packet;
+          int index;
+          if (stores_enabled && send_order[s].size() == 0)
+            issue_batch(s);
+          if (send_order[s].size() == 0)
+            continue;
+          round_robin[link] = (s + 1) % 16;
+          index = send_order[s].pop_front();
+          packet = store_packet(unreleased[s][index - released[s]], header_fill());
+          stores_sent++;
+          return packet;
+        end
         if (link_source[link][s] && issued[s] - released[s] < WINDOW) begin
           store_t store;
           packet_t packet;
           int index;
           round_robin[link] = (s + 1) % 16;
           index = issued[s];
-          store = make_store(s, index);
-          unreleased[s].push_back(store);
-          reference.add_store(store);
-          issued[s]++;
+          store = issue(s);
           if (withhold.exists(key(s, index)))
             return idle;
           packet = store_packet(store, header_fill());
@@ -325,7 +379,8 @@ package wcob_sender_pkg;
         end
       end
 
-      if (stores_enabled && ($urandom % 100) < store_percent)
+      // stores of a batch already issued are sent even once new stores stop
+      if ((stores_enabled || batch_waiting(link)) && ($urandom % 100) < store_percent)
         return new_store(link);
       return idle;
     endfunction
@@ -381,6 +436,7 @@ package wcob_sender_pkg;
         issued[s] = 0;
         released[s] = 0;
         unreleased[s].delete();
+        send_order[s].delete();
         last_progress[s] = cycle;
       end
       for (int l = 0; l < 4; l++) begin

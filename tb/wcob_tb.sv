@@ -160,6 +160,7 @@ module wcob_tb;
     t = cycle - ready_start;
     case (ready_mode)
       0: return 1'b1;
+      3: return 1'b0;
       1: begin
         case ((t / 400) % 6)
           0: return 1'b1;
@@ -433,7 +434,8 @@ module wcob_tb;
       end
       "gap": begin
         sender.store_percent = 60;
-        sender.withhold[sender.key(5, 40)] = 1;
+        for (int source = 0; source < 16; source++)
+          sender.withhold[sender.key(source, 40)] = 1;
         sender.withhold[sender.key(0, 70)] = 1;
       end
       "crc": begin
@@ -474,6 +476,21 @@ module wcob_tb;
         sender.gap_polling = 1;
         sender.gap_poll_interval = 300;
         watchdog_ns = 25000.0;
+      end
+      "recovery": begin
+        sender.spread_sources();
+        sender.resend_all_on_gap = 1;
+        sender.stall_timeout = 2000;
+        sender.gap_poll_interval = 300;
+        watchdog_ns = 40000.0;
+        for (int l = 0; l < 4; l++) begin
+          transmitter[l].pause_percent = 8;
+          for (int n = 0; n < 4; n++)
+            set_lane(l, n, 0.3 * l, n == l ? 0 : 4);
+        end
+      end
+      "order": begin
+        sender.address_mode = ADDRESS_RUNS;
       end
       "window": begin
         sender.withhold[sender.key(6, 10)] = 1;
@@ -516,6 +533,70 @@ module wcob_tb;
     expect_register(2, REG_LINK_STATUS, 32'h0000_00FF);
   endtask
 
+  // one batch of stores from every source, sent bank by bank
+  task automatic bank_batch(int size);
+    sender.bank_batch = size;
+    for (int source = 0; source < 16; source++)
+      sender.issue_batch(source);
+    while (sender.batch_waiting(0) || sender.batch_waiting(1) || sender.batch_waiting(2) || sender.batch_waiting(3))
+      @(posedge core_clk);
+    sender.bank_batch = 0;
+  endtask
+
+  task automatic run_order();
+    int rate;
+    int drops;
+    int resent;
+    logic [31:0] value;
+    sender.stores_enabled = 0;
+    power_on_reset();
+
+    // consecutive sectors from every source alternate between the ports
+    @(negedge rx_clk[0][0]);
+    sender.stores_enabled = 1;
+    cycles(800);
+    window_released = 0;
+    window_active = 1;
+    cycles(3000);
+    window_active = 0;
+    rate = (window_released * 1000) / 3000;
+    $display("order: %0d stores released per 1,000 cycles", rate);
+    if (rate < 1150)
+      report_error($sformatf("%0d stores per 1,000 cycles with consecutive sectors, expected 1,150 or more", rate));
+    settle_stores(0);
+
+    // Every link writes one bank at a time. Sixteen stores from each source
+    // fill the link queues to five entries, and each run of four stores
+    // writes one sector, so the merges take bytes from all four.
+    sender.address_mode = ADDRESS_QUADS;
+    bank_batch(16);
+    settle_stores(0);
+    expect_link_counters(REG_STORE_DROPS, '{0, 0, 0, 0});
+    expect_register(1, REG_SLOT_DROPS, 32'd0);
+
+    // Twenty-four overrun the queues. Every store dropped there is resent
+    // once by rule 3, and any further copy is a slot drop.
+    sender.address_mode = ADDRESS_RUNS;
+    resent = sender.resends_sent;
+    bank_batch(24);
+    drops = 0;
+    for (int l = 0; l < 4; l++) begin
+      read_register(l, REG_STORE_DROPS + 8'(8 * l), value);
+      if (value == 0)
+        report_error($sformatf("link %0d dropped no store with its queue overrun", l));
+      drops += value;
+    end
+    sender.stores_enabled = 1;
+    cycles(600);
+    drain(6000);
+    resent = sender.resends_sent - resent;
+    $display("order: %0d stores dropped at full queues, %0d resent", drops, resent);
+    if (resent < drops)
+      report_error($sformatf("%0d stores resent for %0d dropped", resent, drops));
+    expect_register(1, REG_SLOT_DROPS, 32'(resent - drops));
+    expect_register(2, REG_GAP_STATUS, 32'd0);
+  endtask
+
   task automatic run_backpressure();
     power_on_reset();
     ready_start = cycle;
@@ -530,45 +611,55 @@ module wcob_tb;
 
   task automatic run_gap();
     logic [31:0] value;
-    int opened;
+    int first;
+    int last;
     power_on_reset();
 
-    // source 5 loses sequence 40, source 0 loses 70
-    while (sender.issued[5] < 44)
-      @(posedge core_clk);
-    // Sequence 43 is sent about 45 cycles after 41, whose arrival opens the
-    // gap, so the bit is due near 1,000 cycles from here.
-    opened = cycle;
-    cycles(900);
-    read_register(2, REG_GAP_STATUS, value);
-    if (value[5])
-      report_error($sformatf("GAP_STATUS bit 5 set %0d cycles after the gap opened", cycle - opened));
+    // every source loses sequence 40, source 0 also 70
+    first = 0;
+    last = 0;
+    for (int source = 0; source < 16; source++) begin
+      while (sender.issued[source] < 44)
+        @(posedge core_clk);
+      if (source == 0 || sender.issue_time(source, 44) < first)
+        first = sender.issue_time(source, 44);
+      if (sender.issue_time(source, 44) > last)
+        last = sender.issue_time(source, 44);
+    end
 
-    while (cycle < opened + 1150)
+    // Sequence 43 of a source is sent about 45 cycles after 41, whose
+    // arrival opens the gap, so each bit is due near 980 cycles after it.
+    while (cycle < first + 900)
+      @(posedge core_clk);
+    read_register(2, REG_GAP_STATUS, value);
+    if (value != 0)
+      report_error($sformatf("GAP_STATUS %08h %0d cycles after the first gap opened", value, cycle - first));
+
+    while (cycle < last + 1150)
       @(posedge core_clk);
     read_register(0, REG_GAP_STATUS, value);
-    if (!value[5])
-      report_error($sformatf("GAP_STATUS %08h lacks bit 5 %0d cycles after the gap opened", value, cycle - opened));
-    if ((value & ~32'h0000_0021) != 0)
-      report_error($sformatf("GAP_STATUS %08h shows sources without a gap", value));
+    if (value != 32'h0000_FFFF)
+      report_error($sformatf("GAP_STATUS %08h %0d cycles after the last gap opened, expected 0000ffff", value, cycle - last));
 
-    // RW1C: zeros and other ones leave the bit alone
+    // RW1C: zeros and other ones leave a bit alone
     write_register(1, REG_GAP_STATUS, 32'h0000_0000);
     write_register(3, REG_GAP_STATUS, 32'h0000_0008);
-    read_register(1, REG_GAP_STATUS, value);
-    if (!value[5])
-      report_error("GAP_STATUS bit 5 cleared by a write without bit 5");
+    expect_register(1, REG_GAP_STATUS, 32'h0000_FFF7);
 
     // resend as the sender would, then clear
     sender.resend(3, 5, 40);
-    while (sender.released[5] <= 40 && cycle < opened + 3000)
+    while (sender.released[5] <= 40 && cycle < last + 1800)
       @(posedge core_clk);
     write_register(3, REG_GAP_STATUS, 32'h0000_0020);
-    read_register(2, REG_GAP_STATUS, value);
-    if (value[5])
-      report_error("GAP_STATUS bit 5 still set after the resend and a write of 1");
+    expect_register(2, REG_GAP_STATUS, 32'h0000_FFD7);
 
-    // source 0 recovers through the sender's own polling
+    // Bit 3 was cleared with its gap still open, so the timer sets it again
+    // 1,024 cycles after it first did.
+    while (cycle < sender.issue_time(3, 44) + 2150)
+      @(posedge core_clk);
+    expect_register(0, REG_GAP_STATUS, 32'h0000_FFDF);
+
+    // the others recover through the sender's own polling
     sender.gap_polling = 1;
     cycles(1500);
     drain(5000);
@@ -639,6 +730,44 @@ module wcob_tb;
     expect_register(1, REG_LINK_STATUS, 32'h0000_00FF);
   endtask
 
+  task automatic stall_outputs();
+    for (int l = 0; l < 4; l++)
+      void'(sender.submit(l, 0, REG_SCRATCH, '0));
+    ready_mode = 3;
+    response_ready_mode = 1;
+  endtask
+
+  task automatic begin_core_reset();
+    in_reset_window = 1;
+    reference.begin_reset();
+    for (int l = 0; l < 4; l++)
+      sender.lossy_until[l] = 1 << 30;
+  endtask
+
+  // Assertion acts at core edges only: held valid outputs stay high through
+  // the second edge after the pin falls and are low after the third.
+  task automatic expect_assertion_edges();
+    for (int count = 1; count <= 3; count++) begin
+      @(posedge core_clk);
+      #0.05;
+      if (count < 3 && !(home0_valid && home1_valid && config_rsp_valid))
+        report_error($sformatf("a held valid output fell %0d core edges after the reset pin", count));
+      if (count == 3 && (home0_valid || home1_valid || config_rsp_valid || credit_valid))
+        report_error("a valid output is still high three core edges after the reset pin fell");
+    end
+  endtask
+
+  // The block leaves reset at the fourth edge after the pin rises, so the
+  // first count 0 message follows the fifth.
+  task automatic expect_release_edges();
+    for (int count = 1; count <= 5; count++) begin
+      @(posedge core_clk);
+      #0.05;
+      if (credit_valid != (count == 5))
+        report_error($sformatf("credit_valid is %0b %0d core edges after the reset pin rose", credit_valid, count));
+    end
+  endtask
+
   task automatic run_core_reset();
     int ids [3];
     int status_ids [3];
@@ -648,22 +777,23 @@ module wcob_tb;
     power_on_reset();
     cycles(1500);
 
-    // requests in flight when the reset hits may be lost
-    for (int l = 0; l < 4; l++)
-      void'(sender.submit(l, 0, REG_SCRATCH, '0));
-    cycles(3);
+    // Requests in flight when the reset hits may be lost. The home ports and
+    // the response port stall first, so every valid output is high.
+    stall_outputs();
+    cycles(40);
     #0.3;
     core_rst_n = 1'b0;
     transmitter[3].muted = 1;
-    in_reset_window = 1;
-    reference.begin_reset();
-    for (int l = 0; l < 4; l++)
-      sender.lossy_until[l] = 1 << 30;
-    cycles(40);
+    begin_core_reset();
+    expect_assertion_edges();
+    ready_mode = 0;
+    response_ready_mode = 0;
+    cycles(37);
 
     // release some flits ahead of link 0's next marker
     while (transmitter[0].position != 240)
       @(posedge rx_clk[0][0]);
+    @(posedge core_clk);
     #0.27;
     core_rst_n = 1'b1;
     for (int l = 0; l < 4; l++) begin
@@ -676,6 +806,7 @@ module wcob_tb;
     end
     in_reset_window = 0;
     released = cycle;
+    expect_release_edges();
 
     // Link 3 gets its lanes back only after the sender has begun to restart,
     // so its first restarts and probes are lost and must be repeated.
@@ -709,6 +840,31 @@ module wcob_tb;
       report_error("no stale store reached a link between the core reset and the restart");
 
     cycles(1500);
+    drain(4000);
+    expect_register(0, REG_LINK_STATUS, 32'h0000_00FF);
+    expect_register(1, REG_SLOT_DROPS, 32'd0);
+
+    // a second reset, the pin falling 40 ps before an edge and rising 20 ps after one
+    sender.restart_delay = 0;
+    sender.stores_enabled = 1;
+    stall_outputs();
+    cycles(40);
+    #(period_ns - 0.04);
+    core_rst_n = 1'b0;
+    begin_core_reset();
+    expect_assertion_edges();
+    ready_mode = 0;
+    response_ready_mode = 0;
+    cycles(20);
+    #0.02;
+    core_rst_n = 1'b1;
+    for (int l = 0; l < 4; l++)
+      sender.lossy_until[l] = cycle + 2;
+    in_reset_window = 0;
+    expect_release_edges();
+    wait_restarted(2);
+
+    cycles(600);
     drain(4000);
     expect_register(0, REG_LINK_STATUS, 32'h0000_00FF);
     expect_register(1, REG_SLOT_DROPS, 32'd0);
@@ -761,6 +917,160 @@ module wcob_tb;
     expect_link_counters(REG_STORE_DROPS, '{0, 0, 0, 0});
   endtask
 
+  // A marker is generated ahead of the lanes that trail, by up to 16 words
+  // after an overrun, so 60 cycles are allowed for it to be taken.
+  task automatic wait_markers(int count);
+    int start [4];
+    for (int l = 0; l < 4; l++)
+      start[l] = transmitter[l].markers_sent;
+    for (int l = 0; l < 4; l++)
+      while (transmitter[l].markers_sent < start[l] + count)
+        @(posedge core_clk);
+    cycles(60);
+  endtask
+
+  task automatic links_down();
+    for (int l = 0; l < 4; l++) begin
+      sender.lossy_until[l] = 1 << 30;
+      sender.link_down[l] = 1;
+    end
+  endtask
+
+  task automatic links_up();
+    for (int l = 0; l < 4; l++) begin
+      sender.lossy_until[l] = cycle;
+      sender.link_down[l] = 0;
+    end
+  endtask
+
+  // every lane into reset, new word delays, then the first marker after release
+  task automatic restart_lanes(int delays [4][4]);
+    for (int l = 0; l < 4; l++)
+      for (int n = 0; n < 4; n++)
+        rx_rst_n[l][n] = 1'b0;
+    for (int l = 0; l < 4; l++)
+      transmitter[l].restart_lanes(delays[l]);
+    cycles(20);
+    for (int l = 0; l < 4; l++)
+      for (int n = 0; n < 4; n++)
+        rx_rst_n[l][n] = 1'b1;
+    cycles(30);
+    wait_markers(1);
+  endtask
+
+  // stores for a while, then every one of them released without a resend
+  task automatic settle_stores(int length);
+    int start;
+    int resent;
+    resent = sender.resends_sent;
+    sender.stores_enabled = 1;
+    cycles(length);
+    sender.stores_enabled = 0;
+    start = cycle;
+    while (sender.unreleased_total() > 0 && cycle - start < 1500)
+      @(posedge core_clk);
+    if (sender.unreleased_total() > 0 || sender.resends_sent != resent)
+      report_error($sformatf("%0d stores unreleased and %0d resent where none was lost",
+                             sender.unreleased_total(), sender.resends_sent - resent));
+  endtask
+
+  // Lanes in 'ahead' run on while the others pause for 'words', so their
+  // buffers overflow. Then every lane is reset and starts again in step,
+  // which keeps the lanes that were held back from overflowing in turn.
+  task automatic lanes_ahead(bit [3:0] ahead, int words);
+    int delays [4][4];
+    links_down();
+    for (int l = 0; l < 4; l++) begin
+      delays[l] = '{0, 0, 0, 0};
+      for (int n = 0; n < 4; n++)
+        if (!ahead[n])
+          transmitter[l].delay_lane(n, words);
+    end
+    cycles(2 * words + 40);
+    restart_lanes(delays);
+    links_up();
+  endtask
+
+  task automatic expect_overflows(int previous [4], int most, output int now [4]);
+    logic [31:0] value;
+    for (int l = 0; l < 4; l++) begin
+      read_register((l + 2) % 4, REG_OVERFLOWS + 8'(8 * l), value);
+      now[l] = value;
+      if (value <= previous[l] || value > previous[l] + most)
+        report_error($sformatf("OVERFLOWS of link %0d went from %0d to %0d, expected 1 to %0d more",
+                               l, previous[l], value, most));
+    end
+    $display("overflows counted: %0d %0d %0d %0d", now[0] - previous[0], now[1] - previous[1],
+             now[2] - previous[2], now[3] - previous[3]);
+  endtask
+
+  task automatic run_recovery();
+    int delays [4][4];
+    int overflows [4];
+
+    // aligned with four words of skew, lane L of link L early
+    power_on_reset();
+    settle_stores(400);
+
+    // each other lane early in turn
+    for (int round = 1; round < 4; round++) begin
+      for (int l = 0; l < 4; l++)
+        for (int n = 0; n < 4; n++)
+          delays[l][n] = (l + round) % 4 == n ? 0 : 4;
+      restart_lanes(delays);
+      expect_register(round, REG_LINK_STATUS, 32'h0000_00FF);
+      settle_stores(400);
+    end
+
+    // Six words of skew hold a marker more than eight cycles, so it is
+    // dropped and the link never aligns. Links 0 and 1 first, then 2 and 3.
+    for (int half = 0; half < 2; half++) begin
+      for (int l = 0; l < 4; l++)
+        for (int n = 0; n < 4; n++)
+          delays[l][n] = (l / 2 == half && n != l) ? 6 : 0;
+      restart_lanes(delays);
+      wait_markers(1);
+      expect_register(2 - 2 * half, REG_LINK_STATUS, half == 0 ? 32'h0000_00FC : 32'h0000_00F3);
+    end
+    for (int l = 0; l < 4; l++)
+      delays[l] = '{0, 0, 0, 0};
+    restart_lanes(delays);
+    expect_register(3, REG_LINK_STATUS, 32'h0000_00FF);
+    expect_quiet_counters();
+
+    // traffic from here on, with losses recovered by resend
+    sender.gap_polling = 1;
+    sender.stores_enabled = 1;
+    cycles(300);
+
+    // a marker sent as an idle flit costs one alignment loss and nothing else
+    links_down();
+    for (int l = 0; l < 4; l++)
+      transmitter[l].markers_to_skip = 1;
+    wait_markers(2);
+    links_up();
+    expect_link_counters(REG_ALIGN_LOSS, '{1, 1, 1, 1});
+    expect_link_counters(REG_CRC_ERRORS, '{0, 0, 0, 0});
+    expect_link_counters(REG_OVERFLOWS, '{0, 0, 0, 0});
+
+    // one lane sixteen words ahead of the other three, each lane in turn
+    overflows = '{0, 0, 0, 0};
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes_ahead(4'b0001 << lane, 16);
+      expect_overflows(overflows, 16, overflows);
+    end
+
+    // three lanes ahead at once, more lost words than the backlog holds
+    lanes_ahead(4'b1110, 17);
+    expect_overflows(overflows, 51, overflows);
+
+    cycles(300);
+    drain(12000);
+    expect_link_counters(REG_STORE_DROPS, '{0, 0, 0, 0});
+    expect_link_counters(REG_CONFIG_DROPS, '{0, 0, 0, 0});
+    expect_register(1, REG_LINK_STATUS, 32'h0000_00FF);
+  endtask
+
   function automatic packet_t garbage_store(int source, int seq);
     store_t store;
     store.source = 4'(source);
@@ -769,6 +1079,13 @@ module wcob_tb;
     store.mask = 32'hFFFF_FFFF;
     store.data = {8{32'hBAD0_BAD0}};
     return store_packet(store);
+  endfunction
+
+  // a full slot of stalled source 6 or 9 whose sequence bits [5:2] are 'row'
+  function automatic int full_slot(int source, int row);
+    if (source == 6)
+      return row == 0 ? 64 : row == 1 ? 68 : row == 2 ? 11 : 4 * row;
+    return row <= 8 ? 4 * row + 1 : 64 + 4 * row + 1;
   endfunction
 
   task automatic run_window();
@@ -800,15 +1117,25 @@ module wcob_tb;
     cycles(150);
     expect_register(3, REG_SLOT_DROPS, 32'd6);
 
+    // a duplicate of a full slot in every row of a source, on every link
+    for (int l = 0; l < 4; l++)
+      for (int row = 0; row < 16; row++) begin
+        int source;
+        source = (row + l) % 2 == 0 ? 6 : 9;
+        sender.forced[l].push_back(garbage_store(source, full_slot(source, row)));
+      end
+    cycles(200);
+    expect_register(2, REG_SLOT_DROPS, 32'd70);
+
     // the last slot of the window takes a first copy, then the heads close
     sender.resend(2, 6, 73);
     sender.resend(3, 9, 163);
     cycles(100);
-    expect_register(1, REG_SLOT_DROPS, 32'd6);
+    expect_register(1, REG_SLOT_DROPS, 32'd70);
     sender.resend(0, 6, 10);
     sender.resend(1, 9, 100);
     cycles(300);
-    expect_register(2, REG_SLOT_DROPS, 32'd6);
+    expect_register(2, REG_SLOT_DROPS, 32'd70);
     write_register(3, REG_SLOT_DROPS, 32'hFFFF_FFFF);
     expect_register(0, REG_SLOT_DROPS, 32'd0);
     write_register(0, REG_GAP_STATUS, 32'h0000_FFFF);
@@ -960,6 +1287,8 @@ module wcob_tb;
       "lane_reset": run_lane_reset();
       "window": run_window();
       "config": run_config();
+      "recovery": run_recovery();
+      "order": run_order();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
