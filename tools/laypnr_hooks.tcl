@@ -5,3 +5,27 @@
 proc repair_design_all {} {
     repair_design -case_ports
 }
+
+# The tree builder spends skew on timing unless -max_skew bounds it. The top
+# balances its sinks to the partition's core_clk pin and cannot see such skew.
+proc build_clock_trees {args} {
+    clock_tree_synthesis {*}$args -max_skew 25
+}
+
+# Repair on extracted wires, with routing and extraction again after each round
+proc repair_routed {setup_margin hold_margin} {
+    global platform
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
+
+# The top's detailed routes stop after a wall-clock limit instead of running
+# every iteration on an overfull die.
+proc route_detail {report seconds} {
+    detailed_route -output_drc $report -droute_time_limit $seconds -verbose 1
+}
+
+# laypnr hands extracted parasitics to the timer directly
+proc extract_for_timing {} {
+    extract_parasitics -for_timing
+}
