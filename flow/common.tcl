@@ -48,15 +48,21 @@ proc box_um {box} {
     list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
-# SRAM views, and the placed partition's abstract and timing model
+# SRAM views, and the partition's abstract and slow timing model
 proc read_macro_views {} {
     global platform
     foreach macro {fakeram7_256x256 fakeram_256x64} {
         read_lef $platform/lef/$macro.lef
         read_liberty $platform/lib/NLDM/$macro.lib
     }
-    read_lef build/wcob_link/3_place.lef
-    read_liberty build/wcob_link/3_place_slow.lib
+    # The routed partition's views replace its placed abstract once they exist
+    if {[file exists build/wcob_link/views/wcob_link.lef]} {
+        read_lef build/wcob_link/views/wcob_link.lef
+        read_liberty build/wcob_link/views/wcob_link_slow.lib
+    } else {
+        read_lef build/wcob_link/3_place.lef
+        read_liberty build/wcob_link/3_place_slow.lib
+    }
 }
 
 proc save_stage {name} {

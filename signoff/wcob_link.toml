@@ -76,3 +76,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Lane and core crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_gray", "u_lane*.read_gray", "u_lane*.overflow_toggle"]
+reason = "Gray write and read pointers and the overflow toggle, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst*_n"]
+to = ["u_lane*.u_reset_sync.stage*"]
+reason = "asynchronous lane reset pins, asserted asynchronously and released through the lane's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane*.u_reset_sync.delay*"]
+reason = "the synchronized lane reset, which the core reads only through its status synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry[*].word"]
+to = ["u_lane*.head_data", "u_lane*.head_marker"]
+reason = "elastic buffer words, loaded into the head register only once the synchronized write pointer shows them"
