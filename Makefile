@@ -1,8 +1,7 @@
 include tools/tools.mk
+
+.DEFAULT_GOAL := all
 -include model/model.mk
--include flow/wcob_link/route.mk
--include flow/wcob/route.mk
--include scripts/reports.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 LINK := build/wcob_link
@@ -14,6 +13,10 @@ TOP_CLOCKS := core_clk scan_clk $(foreach link,0 1 2 3,$(foreach lane,0 1 2 3,l$
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 LINK_SETUP := $(FLOW_COMMON) flow/wcob_link/setup.tcl constraints/wcob_link.func.sdc
 TOP_SETUP := $(FLOW_COMMON) flow/wcob/setup.tcl constraints/wcob.func.sdc
+
+-include flow/wcob_link/route.mk
+-include flow/wcob/route.mk
+-include scripts/reports.mk
 
 .PHONY: all link top synth-link floorplan-link place-link abstract-link constraints-link equiv-link \
 	check-link synth-top floorplan-top place-top constraints-top equiv-top check-top check-cases ci-flow \
@@ -134,8 +137,8 @@ check-scan-link: $(LINK)/3_place.odb
 # sign-off: bench and mutants, and the early run of each level on what CI builds
 
 signoff-bench:
-	signoff run signoff/wcob_link.toml --only lock,design,bench,mutants --out build/signoff/bench_wcob_link
-	signoff run signoff/wcob.toml --only lock,design,bench,mutants --out build/signoff/bench_wcob
+	signoff run signoff/wcob_link.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_wcob_link
+	signoff run signoff/wcob.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_wcob
 
 signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 	signoff run signoff/wcob_link.toml --early $(LINK)/3_place.def --out build/signoff/early_wcob_link
