@@ -1,0 +1,182 @@
+Timing and floorplan reports
+============================
+
+Sign-off judges slack, slew and the other figures it knows about, but a few
+targets of the specification are ours to measure: the Gray pointer buses
+between the lane and core clocks, the clock trees through the hierarchy,
+timing with the four partitions read flat into the top, and the share of
+SLVT cells. Each has a script under ``scripts/`` that writes a report to
+``build/reports/``. A script exits non-zero when a figure misses its limit,
+and also when something it has to measure is missing (a file, a flop, a
+clock tree), so a report that could not be made never reads as a pass.
+
+Running the reports
+-------------------
+
+``make -k reports`` runs all of them on the latest layout of each level,
+which is the first of ``final``, ``6_final``, ``6_eco``, ``5_eco``,
+``5_route``, ``4_cts`` and ``3_place`` that exists as an ``.odb`` in
+``build/wcob_link/`` or ``build/wcob/`` (``-k`` lets the others run after
+one fails). ``LINK_LAYOUT`` and ``TOP_LAYOUT`` name another database or DEF,
+for example ``make -k reports LINK_LAYOUT=build/wcob_link/3_place.odb``.
+
+=============== ============================================== ===================================
+target          reports in ``build/reports/``                   read
+=============== ============================================== ===================================
+report-gray     ``gray_bus.rpt``                               partition, slow corner
+report-clock    ``clock_slow.rpt``, ``clock_fast.rpt``         partition alone, then the top flat
+report-flat     ``flat_timing_slow.rpt``,                      the top flat
+                ``flat_timing_fast.rpt``
+report-vt       ``vt_share_wcob_link.rpt``,                    each level's database
+                ``vt_share_wcob.rpt``
+report-cases    ``build/reports_scratch/case_*.rpt``           bad inputs, each of which must fail
+=============== ============================================== ===================================
+
+Every report begins with the layouts, netlists and parasitics it used, and
+ends with a verdict line. Lines judged against a limit start or end with
+``ok`` or ``FAIL``.
+
+Netlists and parasitics
+-----------------------
+
+The timing reports read netlists and SPEF rather than databases, because
+that is the only way to read the top flat with its partitions. Before them,
+``report-views-link`` and ``report-views-top`` run
+``scripts/level_parasitics.tcl``, which writes each level's netlist and
+parasitics to ``build/reports_scratch/``. A routed layout (a ``5_`` or
+``6_`` stage) is extracted with the platform's ``rcx_patterns.rules``, and
+an earlier one gets placement estimates. Extraction refuses a layout with
+shorts or opens. ``ALLOW_ROUTE_FAULTS=1`` lets them through for a first look
+at an unfinished route, and every report then says that its parasitics are
+only an estimate. When a report reads a level's final layout and the
+sign-off run in ``build/signoff/<level>/`` was made from the same
+``final.def`` (byte for byte), the run's ``layout/final.v`` and
+``parasitics/SS.spef`` or ``FF.spef`` are read instead. A report stops if
+the scratch files were written from another layout than the one it would
+read, which happens when a stage is rebuilt in between.
+
+Clocks are propagated once every level that a report reads has its tree (a
+``4_cts`` or later stage). Before that they are ideal, and the clock report
+has nothing to measure, so it fails.
+
+Gray buses
+----------
+
+Each lane of the partition has two 4-bit Gray buses: ``write_gray`` into
+``u_write_gray_sync`` (``rx_clk<N>`` to ``core_clk``) and ``read_gray`` into
+``u_read_gray_sync`` (``core_clk`` to ``rx_clk<N>``). That is 8 buses in the
+partition. The top places the same abstract four times, so the partition's
+8 buses stand for all 32 of the block, and the report is made once on the
+partition.
+
+The script finds the first-stage flops of each synchronizer and the launch
+flop of each bit by name, and fails for any bit where it does not find
+exactly one of each. For every bit it measures the data delay from the
+launch flop's clock pin to the D pin of the first stage at the slow corner
+with the late derate (clock-to-Q, wires and cells, no clock latency). The
+bit's arrival adds the launch clock arrival and subtracts the capture clock
+arrival at its first stage, and the spread of a bus is the largest arrival
+of its four bits less the smallest. For example, with bit 0 of
+``u_lane0.write_gray`` launched at 260.9 ps, a data delay of 129.6 ps and its
+first stage clocked at 268.4 ps, the bit arrives 122.0 ps after its capture
+edge.
+
+Clock trees
+-----------
+
+The clock report runs once a corner. All arrivals are those of the rising
+edge at register clock pins (and SRAM clock pins at the top), counted from
+the clock's port. The derates of the constraints are taken off, so each
+figure is the tree's own at that corner. Skew is the latest arrival less
+the earliest.
+
+In the partition every clock is listed with its count of sinks and its
+minimum, maximum and mean arrival. Each ``rx_clk<N>`` is judged on its
+insertion and skew. The partition's ``core_clk`` is listed for reference,
+because its limits apply through the hierarchy.
+
+Through the hierarchy the top and both netlists are read flat, with the
+partition's parasitics under each of ``u_link0`` to ``u_link3``. The
+``core_clk`` sinks of the top (registers and SRAMs) and of each partition
+are listed apart and then judged together. The partition pin is no timing
+node in a flat read, so the arrival at the first cell on the pin's net
+inside each partition stands for the pin. The spread of these four
+arrivals is printed against the plan's 20 ps, which is a target for the
+trunk and not a limit.
+
+Flat timing
+-----------
+
+The flat timing report reads the top's final netlist with every partition
+instance resolved to the partition's netlist, each level's parasitics and
+the top's functional constraints. The slow corner is checked for setup and
+hold, the fast corner for hold. Slack is summed by capturing clock into WNS
+and TNS, and each clock whose worst slack is under the limit fails, with its
+worst path named below the table.
+
+The partition's own constraints are not read in a flat run, so the script
+sets the partition's crossing bounds again for each copy, with the values
+read from ``constraints/wcob_link.func.sdc``. Without them the Gray pointers
+and synchronized status would be timed as synchronous paths between
+unrelated clocks. The lane resets are bounded at the partition pins, which
+are no timing nodes in a flat read, so they are left to each level's own
+checks.
+
+For each partition the five worst paths through its ``store_*``,
+``config_*`` and ``status_*`` pins are listed in each direction (``out``
+from the partition into the top, ``in`` from the top into it). These are
+listed, not judged, because they also appear in the clock's totals.
+
+Threshold voltages, utilization and channels
+--------------------------------------------
+
+``scripts/vt_share.tcl`` reads one level's database and counts its cells by
+threshold flavour, from the library suffix of each master. Fill and tap
+cells, the SRAMs and the partition instances are left out. The SLVT share
+is judged per level.
+
+For the partition it also prints the utilization, which is the cell area
+over the core area. The floorplan check prints a utilization too, but it
+counts fill cells, so on a filled layout it reads nearly full. This report
+leaves fill out and prints the figure against the 58 % target without
+judging it. The floorplan check holds the placed partition within 3 points
+of that target.
+
+For the top it prints every channel: the three gaps between partitions, the
+band between the partitions and the SRAM row, and the gap from each SRAM to
+its east neighbour. A gap of 30 um or more is logic space (the commit area
+between the SRAM groups), not a channel, and is listed without a judgement.
+Channels are compared with the same 0.01 um tolerance as the floorplan check,
+because the macro edges sit on the placement grid.
+
+Limits
+------
+
+The limits are set at the top of each script. A Tcl file named by
+``LIMITS`` can set other values, which the report then names in its head.
+
+============== ========== ===================================================
+limit          value      applies to
+============== ========== ===================================================
+gray_bit       600 ps     data delay of one Gray bit
+gray_spread    300 ps     spread of one Gray bus
+rx_insertion   350 ps     each ``rx_clk<N>`` from the partition pin
+rx_skew        80 ps      each ``rx_clk<N>`` in the partition
+core_insertion 595 ps     ``core_clk`` through the hierarchy
+core_skew      100 ps     ``core_clk`` through the hierarchy
+pin_spread     20 ps      partition ``core_clk`` pins, a plan figure only
+setup_slack    0 ps       flat timing, slow corner
+hold_slack     0 ps       flat timing, both corners
+slvt_share     32 %       SLVT cells of each level
+channel        12 um      top channels
+============== ========== ===================================================
+
+Failing cases
+-------------
+
+``make report-cases`` runs every report with
+``tests/cases/report_limits_tight.tcl``, whose limits no layout can meet,
+and fails if any report passes. It also renames one first synchronizer
+stage in a copy of the partition netlist with
+``tests/cases/gray_bus_renamed.sed`` and checks that the Gray-bus report
+fails to find that bit.
