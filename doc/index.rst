@@ -18,6 +18,6 @@ document                                                 contents
                                                          them
 `Cuphea-WCOB integration notes <integration.rst>`_       hand-off views, pins, connections and what the fabric must
                                                          guarantee
-`Own reports <reports.rst>`_                             the Gray-bus, clock, flat-timing and threshold reports that
+`Timing and floorplan reports <reports.rst>`_            the Gray-bus, clock, flat-timing and threshold reports that
                                                          the sign-off command does not make
 ======================================================== ===============================================================

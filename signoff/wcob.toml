@@ -1,6 +1,9 @@
 include = "signoff/wcob.limits.toml"
 design = "designs/wcob.json"
 
+# The top has over 100,000 placed cells and an overfull route, so every tool gets three times its time
+patience = 3
+
 [files]
 synth = "build/wcob/synth.v"
 def = "build/wcob/final.def"
@@ -65,3 +68,90 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Bumps in a checkerboard over the M9 strap pairs, 21.6 um apart in x and
+# 45.5 um in y, so each rail has a bump about every 50 um. A 16 um pad
+# feeds its own strap at three points under the pad.
+[power.sources]
+VDD = [
+    ["M9", 8.76, 18.0], ["M9", 8.76, 24.0], ["M9", 8.76, 30.0],
+    ["M9", 8.76, 109.0], ["M9", 8.76, 115.0], ["M9", 8.76, 121.0],
+    ["M9", 30.36, 63.5], ["M9", 30.36, 69.5], ["M9", 30.36, 75.5],
+    ["M9", 51.96, 18.0], ["M9", 51.96, 24.0], ["M9", 51.96, 30.0],
+    ["M9", 51.96, 109.0], ["M9", 51.96, 115.0], ["M9", 51.96, 121.0],
+    ["M9", 73.56, 63.5], ["M9", 73.56, 69.5], ["M9", 73.56, 75.5],
+    ["M9", 95.16, 18.0], ["M9", 95.16, 24.0], ["M9", 95.16, 30.0],
+    ["M9", 95.16, 109.0], ["M9", 95.16, 115.0], ["M9", 95.16, 121.0],
+    ["M9", 116.76, 63.5], ["M9", 116.76, 69.5], ["M9", 116.76, 75.5],
+    ["M9", 138.36, 18.0], ["M9", 138.36, 24.0], ["M9", 138.36, 30.0],
+    ["M9", 138.36, 109.0], ["M9", 138.36, 115.0], ["M9", 138.36, 121.0],
+    ["M9", 159.96, 63.5], ["M9", 159.96, 69.5], ["M9", 159.96, 75.5],
+    ["M9", 181.56, 18.0], ["M9", 181.56, 24.0], ["M9", 181.56, 30.0],
+    ["M9", 181.56, 109.0], ["M9", 181.56, 115.0], ["M9", 181.56, 121.0],
+    ["M9", 203.16, 63.5], ["M9", 203.16, 69.5], ["M9", 203.16, 75.5],
+    ["M9", 224.76, 18.0], ["M9", 224.76, 24.0], ["M9", 224.76, 30.0],
+    ["M9", 224.76, 109.0], ["M9", 224.76, 115.0], ["M9", 224.76, 121.0],
+    ["M9", 246.36, 63.5], ["M9", 246.36, 69.5], ["M9", 246.36, 75.5],
+    ["M9", 267.96, 18.0], ["M9", 267.96, 24.0], ["M9", 267.96, 30.0],
+    ["M9", 267.96, 109.0], ["M9", 267.96, 115.0], ["M9", 267.96, 121.0],
+    ["M9", 289.56, 63.5], ["M9", 289.56, 69.5], ["M9", 289.56, 75.5],
+    ["M9", 311.16, 18.0], ["M9", 311.16, 24.0], ["M9", 311.16, 30.0],
+    ["M9", 311.16, 109.0], ["M9", 311.16, 115.0], ["M9", 311.16, 121.0],
+    ["M9", 332.76, 63.5], ["M9", 332.76, 69.5], ["M9", 332.76, 75.5],
+    ["M9", 354.36, 18.0], ["M9", 354.36, 24.0], ["M9", 354.36, 30.0],
+    ["M9", 354.36, 109.0], ["M9", 354.36, 115.0], ["M9", 354.36, 121.0],
+    ["M9", 375.96, 63.5], ["M9", 375.96, 69.5], ["M9", 375.96, 75.5],
+    ["M9", 397.56, 18.0], ["M9", 397.56, 24.0], ["M9", 397.56, 30.0],
+    ["M9", 397.56, 109.0], ["M9", 397.56, 115.0], ["M9", 397.56, 121.0],
+    ["M9", 419.16, 63.5], ["M9", 419.16, 69.5], ["M9", 419.16, 75.5],
+    ["M9", 440.76, 18.0], ["M9", 440.76, 24.0], ["M9", 440.76, 30.0],
+    ["M9", 440.76, 109.0], ["M9", 440.76, 115.0], ["M9", 440.76, 121.0],
+    ["M9", 462.36, 63.5], ["M9", 462.36, 69.5], ["M9", 462.36, 75.5],
+    ["M9", 483.96, 18.0], ["M9", 483.96, 24.0], ["M9", 483.96, 30.0],
+    ["M9", 483.96, 109.0], ["M9", 483.96, 115.0], ["M9", 483.96, 121.0],
+    ["M9", 505.56, 63.5], ["M9", 505.56, 69.5], ["M9", 505.56, 75.5],
+    ["M9", 527.16, 18.0], ["M9", 527.16, 24.0], ["M9", 527.16, 30.0],
+    ["M9", 527.16, 109.0], ["M9", 527.16, 115.0], ["M9", 527.16, 121.0],
+    ["M9", 548.76, 63.5], ["M9", 548.76, 69.5], ["M9", 548.76, 75.5],
+]
+VSS = [
+    ["M9", 6.16, 63.5], ["M9", 6.16, 69.5], ["M9", 6.16, 75.5],
+    ["M9", 27.76, 18.0], ["M9", 27.76, 24.0], ["M9", 27.76, 30.0],
+    ["M9", 27.76, 109.0], ["M9", 27.76, 115.0], ["M9", 27.76, 121.0],
+    ["M9", 49.36, 63.5], ["M9", 49.36, 69.5], ["M9", 49.36, 75.5],
+    ["M9", 70.96, 18.0], ["M9", 70.96, 24.0], ["M9", 70.96, 30.0],
+    ["M9", 70.96, 109.0], ["M9", 70.96, 115.0], ["M9", 70.96, 121.0],
+    ["M9", 92.56, 63.5], ["M9", 92.56, 69.5], ["M9", 92.56, 75.5],
+    ["M9", 114.16, 18.0], ["M9", 114.16, 24.0], ["M9", 114.16, 30.0],
+    ["M9", 114.16, 109.0], ["M9", 114.16, 115.0], ["M9", 114.16, 121.0],
+    ["M9", 135.76, 63.5], ["M9", 135.76, 69.5], ["M9", 135.76, 75.5],
+    ["M9", 157.36, 18.0], ["M9", 157.36, 24.0], ["M9", 157.36, 30.0],
+    ["M9", 157.36, 109.0], ["M9", 157.36, 115.0], ["M9", 157.36, 121.0],
+    ["M9", 178.96, 63.5], ["M9", 178.96, 69.5], ["M9", 178.96, 75.5],
+    ["M9", 200.56, 18.0], ["M9", 200.56, 24.0], ["M9", 200.56, 30.0],
+    ["M9", 200.56, 109.0], ["M9", 200.56, 115.0], ["M9", 200.56, 121.0],
+    ["M9", 222.16, 63.5], ["M9", 222.16, 69.5], ["M9", 222.16, 75.5],
+    ["M9", 243.76, 18.0], ["M9", 243.76, 24.0], ["M9", 243.76, 30.0],
+    ["M9", 243.76, 109.0], ["M9", 243.76, 115.0], ["M9", 243.76, 121.0],
+    ["M9", 265.36, 63.5], ["M9", 265.36, 69.5], ["M9", 265.36, 75.5],
+    ["M9", 286.96, 18.0], ["M9", 286.96, 24.0], ["M9", 286.96, 30.0],
+    ["M9", 286.96, 109.0], ["M9", 286.96, 115.0], ["M9", 286.96, 121.0],
+    ["M9", 308.56, 63.5], ["M9", 308.56, 69.5], ["M9", 308.56, 75.5],
+    ["M9", 330.16, 18.0], ["M9", 330.16, 24.0], ["M9", 330.16, 30.0],
+    ["M9", 330.16, 109.0], ["M9", 330.16, 115.0], ["M9", 330.16, 121.0],
+    ["M9", 351.76, 63.5], ["M9", 351.76, 69.5], ["M9", 351.76, 75.5],
+    ["M9", 373.36, 18.0], ["M9", 373.36, 24.0], ["M9", 373.36, 30.0],
+    ["M9", 373.36, 109.0], ["M9", 373.36, 115.0], ["M9", 373.36, 121.0],
+    ["M9", 394.96, 63.5], ["M9", 394.96, 69.5], ["M9", 394.96, 75.5],
+    ["M9", 416.56, 18.0], ["M9", 416.56, 24.0], ["M9", 416.56, 30.0],
+    ["M9", 416.56, 109.0], ["M9", 416.56, 115.0], ["M9", 416.56, 121.0],
+    ["M9", 438.16, 63.5], ["M9", 438.16, 69.5], ["M9", 438.16, 75.5],
+    ["M9", 459.76, 18.0], ["M9", 459.76, 24.0], ["M9", 459.76, 30.0],
+    ["M9", 459.76, 109.0], ["M9", 459.76, 115.0], ["M9", 459.76, 121.0],
+    ["M9", 481.36, 63.5], ["M9", 481.36, 69.5], ["M9", 481.36, 75.5],
+    ["M9", 502.96, 18.0], ["M9", 502.96, 24.0], ["M9", 502.96, 30.0],
+    ["M9", 502.96, 109.0], ["M9", 502.96, 115.0], ["M9", 502.96, 121.0],
+    ["M9", 524.56, 63.5], ["M9", 524.56, 69.5], ["M9", 524.56, 75.5],
+    ["M9", 546.16, 18.0], ["M9", 546.16, 24.0], ["M9", 546.16, 30.0],
+    ["M9", 546.16, 109.0], ["M9", 546.16, 115.0], ["M9", 546.16, 121.0],
+]

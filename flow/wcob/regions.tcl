@@ -21,36 +21,8 @@ foreach {left right} [list $core_left $west_end $east_start $core_right] {
 }
 
 # SRAM input drivers
-# The write data muxes would sit by the link FIFO heads, from where their
-# outputs run round the macros to the pins late in the cycle. Held in the
-# channel that the SRAM's pins face, the muxes wait there for the late bank
-# grant, while the FIFO data crosses early. Both SRAMs that face one channel
-# share its region.
-set groups {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni {fakeram7_256x256 fakeram_256x64}} continue
-    lassign [box_um [$inst getBBox]] left bottom right top
-    if {[$inst getOrient] eq "MY"} {
-        set channel_left [expr {$right + 1.08}]
-    } else {
-        set channel_left [expr {$left - $logic_channel + 1.08}]
-    }
-    set name channel[expr {round($channel_left)}]
-    if {![dict exists $groups $name]} {
-        set region [odb::dbRegion_create $block $name]
-        set box [list $channel_left $core_bottom [expr {$channel_left + $logic_channel - 2.16}] $band_bottom]
-        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-        dict set groups $name [odb::dbGroup_create $region $name]
-    }
-    set group [dict get $groups $name]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach driver [[$iterm getNet] getITerms] {
-            if {![$driver isOutputSignal]} continue
-            set cell [$driver getInst]
-            if {[[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} continue
-            $group addInst $cell
-        }
-    }
-}
+# These are left to the placer. Held in the channel that the SRAM pins face,
+# the write muxes pulled all four link FIFO heads into every channel, and
+# global routing then asked up to 6.6 times the tracks of the band at the
+# channel mouths. Placed freely they sit by the FIFO heads, and placement
+# slack fell only from 58.7 to 54.4 ps.
