@@ -146,3 +146,21 @@ signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 
 # continuous integration, as the README gives it
 ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-scan-cases latency
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks on the final layouts. It runs outside CI, takes
+# about an hour, and goes on past a failing step so that every miss shows.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) layout-link || status=1; \
+	signoff run signoff/wcob_link.toml || status=1; \
+	$(MAKE) gds-top || status=1; \
+	signoff run signoff/wcob.toml || status=1; \
+	$(MAKE) -k reports || status=1; \
+	scripts/scan_shift_check.sh wcob_link $(LINK)/6_final.v || status=1; \
+	scripts/scan_shift_check.sh wcob $(TOP)/final.v $(LINK)/6_final.v || status=1; \
+	NETLIST="$(LINK)/6_final.v" scripts/reset_x_check.sh wcob_link netlist || status=1; \
+	NETLIST="$(TOP)/final.v $(LINK)/6_final.v" scripts/reset_x_check.sh wcob netlist || status=1; \
+	$(MAKE) latency || status=1; \
+	exit $$status
