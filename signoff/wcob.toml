@@ -63,6 +63,19 @@ lef = "build/wcob_link/views/wcob_link.lef"
 gds = "build/wcob_link/final.gds"
 lib = { slow = "build/wcob_link/views/wcob_link_slow.lib", typical = "build/wcob_link/views/wcob_link_typical.lib", fast = "build/wcob_link/views/wcob_link_fast.lib" }
 
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "asynchronous core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["l*_rx_rst*_n"]
+to = ["u_link*.rx_rst*_n"]
+reason = "lane reset pins run straight into the partitions, whose lane reset synchronizers take them; that scheme is checked at the partition's own level"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

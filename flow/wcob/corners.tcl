@@ -1,0 +1,152 @@
+# Libraries of the top at the slow and fast corners, for the stages from the clock tree on
+
+# The routed partition's views replace its placed abstract once they exist.
+# The placed abstract has a slow model only, which then stands in at the
+# fast corner too, so hold across the partition pins is an estimate until
+# the views are there.
+proc partition_views {} {
+    set views build/wcob_link/views
+    if {[file exists $views/wcob_link.lef] && [file exists $views/wcob_link_fast.lib]} {
+        return [list lef $views/wcob_link.lef slow $views/wcob_link_slow.lib fast $views/wcob_link_fast.lib]
+    }
+    return [list lef build/wcob_link/3_place.lef slow build/wcob_link/3_place_slow.lib \
+        fast build/wcob_link/3_place_slow.lib]
+}
+
+proc read_corner_libraries {} {
+    global platform
+    define_corners slow fast
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram7_256x256 fakeram_256x64} {
+        read_lef $platform/lef/$macro.lef
+    }
+    set views [partition_views]
+    read_lef [dict get $views lef]
+
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {LVT RVT SLVT} {
+            foreach group {SEQ INVBUF SIMPLE AO OA} {
+                # SIMPLE_RVT_FF comes in two releases; the older one matches the other groups
+                set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+                read_liberty -corner $corner $file
+            }
+        }
+        # The SRAMs have one typical view, which serves both corners under a wider derate
+        foreach macro {fakeram7_256x256 fakeram_256x64} {
+            read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        }
+        read_liberty -corner $corner [dict get $views $corner]
+    }
+}
+
+# Clock tree latency inside the partition, from its view at one corner, in
+# ps: the middle of its earliest and latest register, for a 40 ps clock edge
+proc partition_core_latency {corner} {
+    set file [dict get [partition_views] $corner]
+    set text [read [set channel [open $file]]][close $channel]
+    set start [string first {pin("core_clk")} $text]
+    set block [string range $text $start [expr {$start + 6000}]]
+    set sum 0.0
+    foreach side {min max} {
+        set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\((\w+)\)\s*.\s*values\("([^"]+)"}]
+        if {![regexp $pattern $block -> template values]} { return 0.0 }
+        set values [split $values ,]
+        if {[llength $values] == 1} {
+            set value [lindex $values 0]
+        } else {
+            set pattern [string map [list NAME $template] {lu_table_template\(NAME\)\s*.[^\}]*index_1\("([^"]+)"}]
+            regexp $pattern $text -> index
+            set value [interpolate [split $index ,] $values 40.0]
+        }
+        set sum [expr {$sum + $value}]
+    }
+    expr {$sum / 2.0}
+}
+
+proc interpolate {xs ys x} {
+    for {set i 1} {$i < [llength $xs] - 1 && [lindex $xs $i] < $x} {incr i} {}
+    set x0 [lindex $xs [expr {$i - 1}]]
+    set x1 [lindex $xs $i]
+    set y0 [lindex $ys [expr {$i - 1}]]
+    set y1 [lindex $ys $i]
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Plain forms of the routing and extraction steps; the layout tool's hooks
+# may bring their own before this file is read
+if {[info commands route_detail] eq ""} {
+    proc route_detail {report seconds} {
+        detailed_route -output_drc $report -verbose 1
+    }
+}
+if {[info commands extract_for_timing] eq ""} {
+    proc extract_for_timing {} {
+        global results
+        extract_parasitics
+        write_spef $results/extracted.spef
+        read_spef $results/extracted.spef
+    }
+}
+
+# Clock arrival at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return 0.0 }
+    expr {($early + $late) / 2.0}
+}
+
+# Worst slack, total of the failing ends and their count, one clock at one corner
+proc clock_slack {clock side corner} {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $side -path_group $clock -scene $corner \
+            -group_path_count 1 -endpoint_path_count 1] {
+        set worst [get_property $path slack]
+    }
+    if {$worst ne "" && $worst < 0} {
+        foreach path [find_timing_paths -path_delay $side -path_group $clock -scene $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set total [expr {$total + [get_property $path slack]}]
+            incr failing
+        }
+    }
+    list [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [format %.1f $total] $failing
+}
+
+# Slack by clock and corner, and the core_clk tree through the hierarchy
+proc report_stage {stem title} {
+    set out [open $stem.timing.txt [expr {[file exists $stem.timing.txt] ? "a" : "w"}]]
+    puts $out "== $title"
+    puts $out [format "%-12s %-6s %10s %10s %6s   %-6s %10s %10s %6s" clock corner setup_wns setup_tns ends corner hold_wns hold_tns ends]
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        foreach corner {slow fast} {
+            lassign [clock_slack $clock max $corner] wns tns count
+            lassign [clock_slack $clock min $corner] hold_wns hold_tns hold_count
+            puts $out [format "%-12s %-6s %10s %10s %6d   %-6s %10s %10s %6d" \
+                $clock $corner $wns $tns $count $corner $hold_wns $hold_tns $hold_count]
+        }
+    }
+    foreach corner {slow fast} {
+        set internal [partition_core_latency $corner]
+        set arrivals [lmap link {0 1 2 3} { clock_arrival u_link$link/core_clk $corner }]
+        set registers {}
+        foreach pin [all_registers -clock_pins -edge_triggered] {
+            if {[get_property [$pin instance] is_macro]} continue
+            set time [clock_arrival [get_full_name $pin] $corner]
+            if {$time > 0} { lappend registers $time }
+        }
+        set low [tcl::mathfunc::min {*}$registers]
+        set high [tcl::mathfunc::max {*}$registers]
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        puts $out [format "core_clk %s: registers %.1f to %.1f ps (mean %.1f), partition pins %s ps (spread %.1f), with %.0f ps inside %.1f to %.1f ps" \
+            $corner $low $high [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+            [join [lmap time $arrivals { format %.1f $time }] " "] $spread \
+            $internal [expr {[tcl::mathfunc::min {*}$arrivals] + $internal}] [expr {[tcl::mathfunc::max {*}$arrivals] + $internal}]]
+    }
+    close $out
+    puts [read [set channel [open $stem.timing.txt]]][close $channel]
+}

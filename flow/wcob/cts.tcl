@@ -1,0 +1,295 @@
+# Top clock trees: core_clk register tree, partition trunks, SRAM clocks, then repair
+
+set level wcob
+source flow/common.tcl
+source flow/wcob/corners.tcl
+
+read_corner_libraries
+read_db $results/3_place.odb
+source flow/wcob/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set die_width [microns [[$block getDieArea] xMax]]
+set centre [expr {$die_width / 2.0}]
+set_wire_rc -clock -layer M5
+
+proc place_at {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock root
+# Synthesis made the scan clock select of wcob_clock_mux one gate. As the
+# driver of the SRAM clock pins it was held in an SRAM channel's region,
+# far from the core_clk pin. It leaves the region and goes next to the pin,
+# so that both trees start at the south centre.
+set partitions [lmap link {0 1 2 3} { $block findInst u_link$link }]
+set root_net [[[lindex $partitions 0] findITerm core_clk] getNet]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set clock_mux [$iterm getInst] }
+}
+if {[$clock_mux getGroup] ne "NULL"} {
+    [$clock_mux getGroup] removeInst $clock_mux
+}
+lassign [pin_centre [lindex [[$block findBTerm core_clk] getBPins] 0]] pin_x
+place_at $clock_mux [expr {$pin_x - 1.0}] [expr {$core_bottom + 1.08}]
+
+# SRAM and partition clock pins off the tree
+# The tree builder puts macros on a tree of their own, which clocked the
+# SRAMs well before the registers around them. They come back on register
+# leaves once the tree stands. The partitions get their own trunk.
+set srams {}
+foreach iterm [$root_net getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+        lappend srams $iterm
+    }
+}
+foreach iterm $srams { $iterm disconnect }
+foreach partition $partitions { [$partition findITerm core_clk] disconnect }
+
+# register tree
+# Only the muxed clock gets a tree. The core_clk pin net is left out so that
+# the gate's two core_clk inputs are not balanced against each other, and
+# the lane clocks run straight from their pins into the partitions.
+set skip [list [[$block findBTerm core_clk] getNet]]
+foreach bterm [$block getBTerms] {
+    if {[string match {l[0-3]_rx_clk[0-3]} [$bterm getName]]} { lappend skip [$bterm getNet] }
+}
+set_cts_config -skip_nets [lmap net $skip { $net getName }]
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L
+
+# partition trunks
+# One trunk a clock runs north from the south centre into the band under the
+# partitions, then east and west to one hub for each pair of partitions. A
+# hub stands midway between the core_clk pins of its pair, so the four
+# pins are reached over matched branches. scan_clk gets the same trunk,
+# beside the first, so that shift mode sees the same balance.
+set band_y [expr {$core_bottom + $plan(sram_height) + $plan(channel) / 2.0}]
+set pin_xs [lmap partition $partitions { lindex [pin_centre [$partition findITerm core_clk]] 0 }]
+set west_hub [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2.0}]
+set east_hub [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2.0}]
+
+# A netlist may not give a cell and a wire one name, so the output nets are
+# named after the buffers with a suffix
+proc trunk_buffer {name x y input {master BUFx12f_ASAP7_75t_L}} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    place_at $inst $x $y
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+proc build_trunk {prefix source x y} {
+    global band_y west_hub east_hub partitions
+    set north [trunk_buffer ${prefix}_root $x $y $source]
+    set band [trunk_buffer ${prefix}_centre $x $band_y $north BUFx16f_ASAP7_75t_L]
+    set west [trunk_buffer ${prefix}_west $west_hub $band_y $band]
+    set east [trunk_buffer ${prefix}_east $east_hub $band_y $band]
+    foreach partition $partitions net [list $west $west $east $east] {
+        [$partition findITerm $prefix] connect $net
+    }
+}
+
+set clock_root [[$clock_mux findITerm Y] getNet]
+build_trunk core_clk $clock_root $pin_x [expr {$core_bottom + 2.16}]
+
+# scan_clk trunk
+# The buffers that placement put on scan_clk come off. One buffer by the pin
+# feeds the clock mux and a trunk like that of core_clk.
+set scan_port [[$block findBTerm scan_clk] getNet]
+set scan_loads {}
+set queue [list $scan_port]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+        } else {
+            lappend scan_loads $iterm
+        }
+    }
+    if {$net ne $scan_port} { odb::dbNet_destroy $net }
+}
+lassign [pin_centre [lindex [[$block findBTerm scan_clk] getBPins] 0]] scan_pin_x
+set scan_feed [trunk_buffer scan_clk_feed $scan_pin_x [expr {$core_bottom + 1.08}] $scan_port]
+foreach iterm $scan_loads {
+    if {[[$iterm getInst] getMaster] ne [[lindex $partitions 0] getMaster]} { $iterm connect $scan_feed }
+}
+build_trunk scan_clk $scan_feed [expr {$pin_x + 1.5}] [expr {$core_bottom + 2.16}]
+detailed_placement
+
+# trunk balance
+# The partitions' own registers sit behind their core tree, so their pins
+# should see the clock that much ahead of the top's registers. The latency
+# is the one that the partition's view gives, which is 0 for the placed
+# abstract, whose arcs also start at the pin. Delay goes on both trunks
+# alike, or on the register tree's root when the partitions come late.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc partition_arrival {corner} {
+    global partitions
+    set sum 0.0
+    foreach partition $partitions {
+        set sum [expr {$sum + [clock_arrival [$partition getName]/core_clk $corner]}]
+    }
+    expr {$sum / [llength $partitions]}
+}
+
+for {set step 0} {$step < 24} {incr step} {
+    set gaps {}
+    foreach corner {slow fast} {
+        set target [expr {[mean_clock_arrival core_clk $corner] - [partition_core_latency $corner]}]
+        set arrival [partition_arrival $corner]
+        lappend gaps [expr {$target - $arrival}]
+        puts [format "trunk: partitions at %.1f ps, target %.1f ps at the %s corner" $arrival $target $corner]
+    }
+    set gap [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2.0}]
+    if {abs($gap) < 12.0} break
+    if {$gap > 0} {
+        foreach prefix {core_clk scan_clk} {
+            set root [$block findInst ${prefix}_root]
+            lassign [box_um [$root getBBox]] x y
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [[[$root findITerm Y] getNet] getName]] \
+                -location [list $x [expr {$y + 0.27}]] -buffer_name ${prefix}_delay -net_name ${prefix}_delay
+        }
+    } else {
+        foreach iterm [$clock_root getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "core_clk_root"} { set tree_input $iterm }
+        }
+        lassign [box_um [[$tree_input getInst] getBBox]] x y
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+            -load_pins [get_pins [escape_name [[$tree_input getInst] getName]]/[[$tree_input getMTerm] getName]] \
+            -location [list $x [expr {$y + 0.27}]] -buffer_name clock_tree_delay -net_name clock_tree_delay
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# The trunks are finished by hand, so later repairs must leave them alone
+foreach inst [$block getInsts] {
+    if {[regexp {^(core|scan)_clk_} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
+}
+
+# SRAM clocks on register leaves
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net above the nearest leaf of the ungated register tree, so the SRAM is
+# clocked with the registers around it and its pin wire stays short.
+set leaves {}
+set queue [list $clock_root]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && ![string match *_clk_* [$inst getName]]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master]} {
+            incr registers
+        }
+    }
+    if {$registers} { lappend leaves $net }
+}
+foreach iterm $srams {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    foreach net $leaves {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [pin_centre $driver] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set leaf $driver
+            }
+        }
+    }
+    set name [[$iterm getInst] getName]
+    set feed [[[$leaf getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] [string map {\\ {} . _ [ _ ] _} $name]_clock]
+    set side [expr {[[$iterm getInst] getOrient] eq "MY" ? 1.5 : -3.0}]
+    place_at $buffer [expr {$x + $side}] $y
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block [$buffer getName]_out]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "sram clock: %s beside %s, fed from %s" $name [[$leaf getInst] getName] [$feed getName]]
+}
+detailed_placement
+global_connect
+
+# A meta SRAM that stands far from every leaf still comes late, so its
+# buffer moves up the tree, one level at a time, while that brings it
+# nearer the registers' mean.
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+foreach iterm $srams {
+    set name [[$iterm getInst] getName]
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { set buffer [$driver getInst] }
+    }
+    set late [expr {[clock_arrival [escape_name $name]/clk slow] - $mean}]
+    while {$late > 15.0} {
+        set feed [[$buffer findITerm A] getNet]
+        set upper ""
+        foreach driver [$feed getITerms] {
+            if {[$driver isOutputSignal] && [string match clkbuf* [[$driver getInst] getName]]} {
+                set upper [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        if {$upper eq ""} break
+        [$buffer findITerm A] connect $upper
+        estimate_parasitics -placement
+        set now [expr {[clock_arrival [escape_name $name]/clk slow] - $mean}]
+        if {abs($now) >= abs($late)} {
+            [$buffer findITerm A] connect $feed
+            estimate_parasitics -placement
+            break
+        }
+        set late $now
+    }
+    puts [format "sram clock: %s %+.1f ps from the registers' mean" $name $late]
+}
+
+# port budgets on the built tree
+read_sdc constraints/wcob.func.sdc
+estimate_parasitics -placement
+report_stage $results/4_cts "before repair"
+
+# repair
+repair_design_all
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage $results/4_cts "after repair"
+write_verilog $results/4_cts.v
+save_stage 4_cts

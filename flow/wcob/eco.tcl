@@ -1,0 +1,54 @@
+# Top ECO on the routed database: repair on extracted wires, then an incremental route
+
+set level wcob
+source flow/common.tcl
+source flow/wcob/corners.tcl
+
+read_corner_libraries
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+source flow/wcob/setup.tcl
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# timing on extracted wires
+extract_for_timing
+report_stage $results/6_eco "routed"
+
+# repair
+# Unchanged cells are locked, so that only new and resized cells move.
+remove_fillers
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend moved $inst
+    }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+foreach inst $moved {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+global_connect
+global_route -end_incremental
+
+# route the touched nets
+set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 600}]
+route_detail $results/6_eco.drc.rpt $route_seconds
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply_pins
+
+extract_for_timing
+report_stage $results/6_eco "after the ECO"
+save_stage 6_eco
