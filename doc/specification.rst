@@ -554,6 +554,14 @@ for both, and nothing was added or left out to reach a size. The top's count
 is 1.29 times the sign-off limit's planned 36,000, within the 1.5 that
 synthesis may hold. The run records under runs/ give the figures.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit dc79859. Every layout, sign-off
+run and report recorded in runs/ was made from that RTL. From there on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit names the reason.
+
 Protocol models
 ---------------
 
