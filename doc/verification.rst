@@ -23,7 +23,7 @@ sender              per-source credits and the window of 64, sequence numbers fr
                     a copy of every store until it is released, resend on a gap status bit, the
                     restart handshake after a core reset, at most two configuration requests
                     outstanding per link, and on request stores issued in batches and sent bank
-                    by bank
+                    by bank. It records when each store was last handed to the lanes
 link transmitter    one per link: flit positions, a marker every 256 flits, packets at even
                     positions only, a pad after every one-flit packet, CRC-32 on every packet.
                     On request it pauses all four lanes at random, sends a marker as an idle
@@ -34,6 +34,12 @@ reference model     the expected stores of each source in sequence order, the me
                     committed run, the home port of every transfer and the release messages
 port monitor        valid and ready rules, stability, reset behaviour, configuration responses
 =================== ================================================================================
+
+In the restart handshake the sender sends one restart and then a
+``LINK_STATUS`` read on each link. It sends the next restart only once the
+read is answered with the bit clear or given up after 150 cycles, and sends
+nothing else on the link meanwhile. Before the model cases were added it kept
+sending restarts while its read was outstanding, which rule 5 forbids.
 
 The transmitter asks the sender for a packet at every even position but 0.
 The sender answers, in this order, with a packet that the run injects, with
@@ -128,8 +134,11 @@ workload       four links at line rate, all home ports ready, link L  ``FIGURE s
                starting at sequence 0 in the same flit slot           1,000 cycles (goal 1,150 or more). All counters
                                                                       read 0 at the end, ``LINK_STATUS`` is ``0xFF``
 backpressure   every source on every link, runs of consecutive        per-source order over both ports, stability of   finding 3
-               sectors, each home port held not ready in turns,       held transfers, no alignment or CRC counts
-               random ready, alternate cycles, both ports stopped
+               sectors, each home port held not ready in turns,       held transfers, no alignment or CRC counts.
+               random ready, alternate cycles, both ports stopped.    In the bank batches ``STORE_DROPS`` and
+               Then three bank batches of 8 stores per source, link   ``SLOT_DROPS`` read 0 and every store is
+               L carrying sources L, L+4, L+8 and L+12, all ports     released within 384 cycles of the moment it
+               ready                                                  and all older stores of its source were sent
 gap            every source loses sequence 40, source 0 also 70       ``GAP_STATUS`` reads 0 900 cycles after the
                                                                       first gap opens and ``0xFFFF`` 1,150 cycles
                                                                       after the last. Writes of 0 and of bit 3 keep
@@ -157,9 +166,13 @@ core_reset     core reset in mid-traffic at line rate with requests   valids low
                link 3 stay silent until the sender has begun to       completes, ``LINK_STATUS`` ``0xFF``. At both
                restart, so its first restarts and probes are lost     resets the held valids stay high through the
                and repeated. A second reset follows, the pin falling  second core edge after the pin falls and are
-               40 ps before an edge and rising 20 ps after one        low after the third, and the first count-0
-                                                                      message comes right after the fifth edge after
-                                                                      the pin rises
+               40 ps before an edge and rising 20 ps after one.       low after the third, and the first count-0
+               Then a core reset with the lanes of link 3 reset too,  message comes right after the fifth edge after
+               and one with link 3 silent that is followed by a       the pin rises. Link 3 completes its handshake
+               further reset as the read behind a restart leaves for  after its lane reset with two or more restarts.
+               link 3                                                 No release comes between the count-0 messages
+                                                                      and the sender's restart, and after the last
+                                                                      reset old stores are dropped
 lane_reset     lane 2 of link 0 reset for 2,200 cycles, later lane 0  ``LINK_STATUS`` shows the link unaligned in      finding 8
                of link 3 for 300, at random moments, traffic running  reset and aligned again within one marker
                                                                       interval. ``OVERFLOWS``, ``ALIGN_LOSS``,
@@ -183,7 +196,11 @@ recovery       the four lanes of a link in phase, all four pausing    aligned wi
                marker per link sent as an idle flit, each lane in     missing marker. ``OVERFLOWS`` grows by 1 to 16
                turn 16 words ahead of the others, then three lanes    for one lane ahead and by 1 to 51 for three.
                17 words ahead of the fourth. After each overrun the   Every lost store recovered by resend,
-               lanes are reset and start again in step                ``STORE_DROPS`` and ``CONFIG_DROPS`` 0
+               lanes are reset and start again in step. Source 13     ``STORE_DROPS`` and ``CONFIG_DROPS`` 0. The last
+               then loses its last store and falls quiet, and a copy  store of source 13 is released after the
+               of that store is sent after its release                time-out resend with its gap bit clear, and the
+                                                                      late copy makes ``SLOT_DROPS`` read exactly 1.
+                                                                      ``FIGURE max_store_stay_cycles``
 order          link L carrying sources L, L+4, L+8 and L+12, every    at least 1,150 stores released per 1,000 cycles
                source writing consecutive sectors at line rate, all   over 3,000 cycles. The first batch loses
                ports ready. Then a bank batch of 16 stores per        nothing and needs no resend. In the second
@@ -236,6 +253,59 @@ register hold. The bench cannot tell how full the buffer was when the pause
 began, so it bounds the count rather than predicting it. It was 8 to 12 per
 lane at 941 ps.
 
+Cases from the protocol models
+------------------------------
+
+The specification lists six bench cases taken from counterexamples of the
+protocol models ("Bench tests from the models"). All six now have a check in
+the run named there, except that no run provokes a slot written again in the
+cycle after its release (the second half of the sixth).
+
+In the core_reset run the sender acts on the count-0 messages 60 cycles
+late, as a slow fabric would. Any release message between the last count-0
+message and the sender's restart must therefore belong to a store sent
+before the reset, and the run fails on the first one. Stores committed after
+the restart are judged by the reference model as usual, and an old store
+among them shows up as a data mismatch or as a release of more stores than
+the source has outstanding.
+
+For the reset during the handshake, the run reads ``LINK_STATUS`` through
+link 0 until link 3 shows aligned, then waits for the next restart on link 3
+and asserts the reset as the read behind it leaves the sender. The restart
+left two flits earlier, less than the lane-to-core latency, so both are
+still on the link. If a
+restart already in flight completes the handshake first, the run tries again,
+at most three times. In the runs so far it caught the fourth restart on
+link 3.
+
+The longest stay of a store is measured from the cycle its last copy was
+handed to the lanes to the release message that covers it. It includes the
+time a store spends behind a lost older store of its source, so it varies
+with the losses of the recovery run (192 cycles with the default seed, 932
+with the seed of the sign-off). The bench also prints the longest wait
+counted from the cycle the store and every older store of its source had
+been sent, which leaves the gaps out. It was 67 and 68 cycles in the
+recovery run.
+
+The sixth case is inside the block. From the ports the bench can see stores
+dropped at a full link queue (``STORE_DROPS``), duplicates (``SLOT_DROPS``),
+the release messages and the home transfers. It cannot see a write refused
+by a commit read, a bank reservation, or the cycle in which a slot is written.
+So the backpressure run makes the traffic that leads to refusals and checks
+the outcome. Three batches of 8 stores per source are sent bank by bank, so
+all four links write one bank while the commits of the previous batch read
+from it. No store may be dropped, and every store must be released within
+384 cycles of the moment it and all older stores of its source were sent.
+The 384 cycles are the time to write the 384 stores of the three batches at
+one store a cycle. The longest wait was 249 to 274 cycles. With six
+batches in a row it was 416 cycles and the link queues overran, which the
+interface allows, so the run keeps to three.
+
+A slot written in the cycle after its release needs store q + 64 of a source
+waiting at its bank as store q commits. The sender sends store q + 64 only
+after it has seen the release of q, which is many cycles later, so no run
+provokes it, and the case stays open.
+
 Lane-to-core latency
 --------------------
 
@@ -285,6 +355,14 @@ Building the order run also found a bench fault. The sender stopped sending a
 batch once new stores were switched off, and the stores it never sent looked
 lost until it finished every batch it had begun.
 
+The checks for the model cases were seen to fail in a scratch copy of the
+bench as well. Without the time-out resend the quiet source of the recovery
+run is not recovered, a second late copy makes ``SLOT_DROPS`` read 2, and six
+bank batches in the backpressure run exceed the 384-cycle bound (416) and
+drop stores. A sender that repeats restarts while its read is outstanding,
+as the bench's own did before, still passes core_reset, so at this timing the
+block does not rely on the sender's rule.
+
 Not checked
 -----------
 
@@ -301,14 +379,18 @@ Not checked
   so sources never share one.
 - The exact number of lane words lost to an overflow. The bench does not know
   how full a buffer was when the other lanes paused, so it bounds the count.
+- A slot written in the cycle after its release, and the number of times a
+  write is refused before its bank is reserved. Neither reaches a port.
 
 Coverage and mutants
 --------------------
 
-All twelve runs together take about 9 seconds in Verilator (0.4 to 1.2
-seconds each, 7.4 seconds of simulation by the sign-off's count), and all
-pass in the simulator of tools/ as well. They also pass from other seeds and
-from random and all-ones register starts, as the gate-level runs use. The
+All twelve runs together take about 14 seconds in Verilator on a loaded
+machine (0.5 to 2.1 seconds each, 6.9 seconds of simulation by the
+sign-off's count). Before the model cases were added they also passed in the
+simulator of tools/, from other seeds, and from random and all-ones register
+starts, as the gate-level runs use. Since then only Verilator was run, with
+four more seeds for core_reset and backpressure. The
 config run starts with sixteen shift cycles on ``scan_clk`` under reset, so
 the clock root multiplexers see both inputs.
 
@@ -326,6 +408,10 @@ wcob        twelve     99.6 % (447/449) 99.4 % (175/176) 29 of 30     19 of 20
 
 The bars are 90 % for lines and branches, 26 of 30 and 14 of 20. The mutant
 check takes about 2.5 minutes for the partition and 9 minutes for the top.
+With the model cases added, the top's coverage and mutant checks were run
+again and gave the same figures as the twelve-run row, with the same two
+survivors (top 9 and 106). The mutant check took 5.6 minutes. The
+partition's coverage and mutant checks were not run again.
 
 The one hole left in coverage is the branch that stops ``SLOT_DROPS`` at
 65,535 (``wcob_config_regs``, lines 128 and 129), which no run of this length

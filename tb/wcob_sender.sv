@@ -64,6 +64,7 @@ package wcob_sender_pkg;
     bit link_source[4][16];
     int round_robin[4];
     int withhold[int];
+    int issue_limit[16];
     int damage_plan[4][$];
     bit resend_all_on_gap;
 
@@ -74,6 +75,7 @@ package wcob_sender_pkg;
 
     // links
     bit restart_mode[4];
+    bit probe_due[4];
     bit probe_outstanding[4];
     int restarts_sent[4];
     packet_t forced[4][$];
@@ -111,7 +113,17 @@ package wcob_sender_pkg;
     // counts for checks
     int stores_sent;
     int resends_sent;
+    int timeout_resends;
+    int stale_releases;
     int crc_damage_sent[4];
+
+    // Stay of a store, from the last copy handed to the lanes to its
+    // release. The wait starts instead once the store and every older store
+    // of its source have been sent, so it leaves out time spent behind a gap.
+    int send_cycle[int];
+    int newest_send[16];
+    int max_stay;
+    int max_wait;
 
     function new(WcobReference reference_model);
       reference = reference_model;
@@ -133,7 +145,13 @@ package wcob_sender_pkg;
       stall_timeout = 0;
       stores_sent = 0;
       resends_sent = 0;
+      timeout_resends = 0;
+      stale_releases = 0;
+      max_stay = 0;
+      max_wait = 0;
       for (int s = 0; s < 16; s++) begin
+        issue_limit[s] = 1 << 30;
+        newest_send[s] = 0;
         issued[s] = 0;
         released[s] = 0;
         clear_pending[s] = 0;
@@ -142,6 +160,7 @@ package wcob_sender_pkg;
       for (int l = 0; l < 4; l++) begin
         round_robin[l] = 0;
         restart_mode[l] = 0;
+        probe_due[l] = 0;
         probe_outstanding[l] = 0;
         restarts_sent[l] = 0;
         next_tag[l] = 0;
@@ -281,10 +300,11 @@ package wcob_sender_pkg;
           round_robin[link] = (s + 1) % 16;
           index = send_order[s].pop_front();
           packet = store_packet(unreleased[s][index - released[s]], header_fill());
+          send_cycle[key(s, index)] = cycle;
           stores_sent++;
           return packet;
         end
-        if (link_source[link][s] && issued[s] - released[s] < WINDOW) begin
+        if (link_source[link][s] && issued[s] - released[s] < WINDOW && issued[s] < issue_limit[s]) begin
           store_t store;
           packet_t packet;
           int index;
@@ -293,6 +313,7 @@ package wcob_sender_pkg;
           store = issue(s);
           if (withhold.exists(key(s, index)))
             return idle;
+          send_cycle[key(s, index)] = cycle;
           packet = store_packet(store, header_fill());
           if (damage_plan[link].size() > 0)
             packet = damage(packet, damage_plan[link].pop_front(), link);
@@ -355,15 +376,23 @@ package wcob_sender_pkg;
       if (forced[link].size() > 0)
         return forced[link].pop_front();
 
-      // restart handshake
+      // Restart handshake. The next restart waits until the read behind the
+      // previous one is answered or given up, so no restart is left in
+      // flight when a core reset hits.
       if (restart_mode[link]) begin
-        if (!probe_outstanding[link] && restarts_sent[link] > 0 && outstanding[link].size() < 2) begin
+        if (probe_outstanding[link])
+          return idle;
+        if (probe_due[link]) begin
+          if (outstanding[link].size() >= 2)
+            return idle;
           void'(submit(link, 0, REG_LINK_STATUS, '0, CHECK_NONE, '0, PURPOSE_PROBE));
           config_queue[link].push_front(config_queue[link].pop_back());
+          probe_due[link] = 0;
           probe_outstanding[link] = 1;
           return request_packet(take_config(link));
         end
         restarts_sent[link]++;
+        probe_due[link] = 1;
         return restart_packet();
       end
 
@@ -375,6 +404,7 @@ package wcob_sender_pkg;
         item = resend_queue[link].pop_front();
         if (item.index >= released[item.source] && item.index < issued[item.source]) begin
           resends_sent++;
+          send_cycle[key(item.source, item.index)] = cycle;
           return store_packet(unreleased[item.source][item.index - released[item.source]], header_fill());
         end
       end
@@ -417,10 +447,24 @@ package wcob_sender_pkg;
         end
         return;
       end
+      // between the count 0 messages and the restart, only old stores can commit
+      if (restart_at >= 0)
+        stale_releases += count;
       if (waiting_reset)
         return;
       last_progress[source] = cycle;
       for (int k = 0; k < count && unreleased[source].size() > 0; k++) begin
+        int store_key;
+        store_key = key(source, released[source]);
+        if (send_cycle.exists(store_key)) begin
+          if (send_cycle[store_key] > newest_send[source])
+            newest_send[source] = send_cycle[store_key];
+          if (cycle - send_cycle[store_key] > max_stay)
+            max_stay = cycle - send_cycle[store_key];
+          if (cycle - newest_send[source] > max_wait)
+            max_wait = cycle - newest_send[source];
+          send_cycle.delete(store_key);
+        end
         void'(unreleased[source].pop_front());
         released[source]++;
       end
@@ -438,9 +482,12 @@ package wcob_sender_pkg;
         unreleased[s].delete();
         send_order[s].delete();
         last_progress[s] = cycle;
+        newest_send[s] = cycle;
       end
+      send_cycle.delete();
       for (int l = 0; l < 4; l++) begin
         restart_mode[l] = 1;
+        probe_due[l] = 0;
         probe_outstanding[l] = 0;
         restarts_sent[l] = 0;
         resend_queue[l].delete();
@@ -565,6 +612,7 @@ package wcob_sender_pkg;
         for (int s = 0; s < 16; s++)
           if (unreleased[s].size() > 0 && cycle - last_progress[s] > stall_timeout) begin
             last_progress[s] = cycle;
+            timeout_resends++;
             resend_after_gap(s);
           end
 

@@ -597,6 +597,12 @@ module wcob_tb;
     expect_register(2, REG_GAP_STATUS, 32'd0);
   endtask
 
+  // Three batches of 8 stores from 16 sources are 384 stores, and the block
+  // writes close to one store per cycle into the bank they share, so no store
+  // should wait longer than writing all of them takes. It was 249 to 274.
+  localparam int BANK_BATCHES = 3;
+  localparam int WAIT_BOUND = 384;
+
   task automatic run_backpressure();
     power_on_reset();
     ready_start = cycle;
@@ -607,6 +613,26 @@ module wcob_tb;
     drain(6000);
     expect_link_counters(REG_ALIGN_LOSS, '{0, 0, 0, 0});
     expect_link_counters(REG_CRC_ERRORS, '{0, 0, 0, 0});
+
+    // Batches sent bank by bank put new writes from all four links on one
+    // bank while the commit reads of the previous batch hit it too.
+    for (int l = 0; l < 4; l++) begin
+      write_register(l, REG_STORE_DROPS + 8'(8 * l), 32'd0);
+      for (int source = 0; source < 16; source++)
+        sender.link_source[l][source] = source % 4 == l;
+    end
+    sender.max_wait = 0;
+    sender.max_stay = 0;
+    for (int batch = 0; batch < BANK_BATCHES; batch++)
+      bank_batch(8);
+    drain(3000);
+    $display("bank batches: longest wait from sent to released %0d cycles, longest stay %0d",
+             sender.max_wait, sender.max_stay);
+    if (sender.max_wait > WAIT_BOUND)
+      report_error($sformatf("a store was released %0d cycles after it and all older stores of its source were sent, bound %0d",
+                             sender.max_wait, WAIT_BOUND));
+    expect_link_counters(REG_STORE_DROPS, '{0, 0, 0, 0});
+    expect_register(0, REG_SLOT_DROPS, 32'd0);
   endtask
 
   task automatic run_gap();
@@ -871,6 +897,136 @@ module wcob_tb;
     expect_link_counters(REG_CRC_ERRORS, '{0, 0, 0, 0});
     expect_link_counters(REG_ALIGN_LOSS, '{0, 0, 0, 0});
     expect_link_counters(REG_OVERFLOWS, '{0, 0, 0, 0});
+
+    reset_during_handshake();
+  endtask
+
+  // Core reset with the lanes of link 3 in reset, or silent, as well. The
+  // lanes come back once the sender has sent its first restart there, so
+  // that restart and its read are lost. Returns when links 0 to 2 carry
+  // stores again.
+  task automatic reset_with_link3_lanes(bit silent);
+    int epoch;
+    sender.restart_delay = 60;
+    sender.stores_enabled = 1;
+    cycles(300);
+    #0.3;
+    core_rst_n = 1'b0;
+    if (silent)
+      transmitter[3].muted = 1;
+    else
+      for (int n = 0; n < 4; n++)
+        rx_rst_n[3][n] = 1'b0;
+    begin_core_reset();
+    sender.link_down[3] = 1;
+    cycles(20);
+    core_rst_n = 1'b1;
+    for (int l = 0; l < 3; l++)
+      sender.lossy_until[l] = cycle + 2;
+    in_reset_window = 0;
+
+    epoch = sender.epoch;
+    while (sender.epoch == epoch || sender.restarts_sent[3] == 0)
+      @(posedge core_clk);
+    cycles(20);
+    transmitter[3].muted = 0;
+    for (int n = 0; n < 4; n++) begin
+      #(0.001 * ($urandom % 900));
+      rx_rst_n[3][n] = 1'b1;
+    end
+    sender.lossy_until[3] = cycle + 600;
+    sender.link_down[3] = 0;
+    while (sender.restart_mode[0] || sender.restart_mode[1] || sender.restart_mode[2])
+      @(posedge core_clk);
+  endtask
+
+  task automatic reset_during_handshake();
+    int epoch;
+    int start;
+    int restarts;
+    int stale;
+    int drops;
+    bit caught;
+    logic [31:0] value;
+
+    // the first restart on link 3 is lost and the handshake still completes
+    reset_with_link3_lanes(0);
+    start = cycle;
+    while (sender.restart_mode[3] && cycle - start < 3000)
+      @(posedge core_clk);
+    $display("lane reset of link 3: handshake done after %0d restarts", sender.restarts_sent[3]);
+    if (sender.restart_mode[3])
+      report_error("link 3 did not finish its restart handshake after its lane reset");
+    else if (sender.restarts_sent[3] < 2)
+      report_error("link 3 took its first restart although its lanes were in reset");
+    cycles(600);
+    drain(4000);
+
+    // Again with link 3 silent. A second core reset hits while the first
+    // restart sent after link 3 shows aligned and its LINK_STATUS read are
+    // on link 3, and links 0 to 2 carry stores that the sender keeps sending
+    // for 60 cycles after the reset. A restart already in flight may finish
+    // the handshake first, and then the attempt is repeated.
+    caught = 0;
+    for (int attempt = 0; attempt < 3 && !caught; attempt++) begin
+      reset_with_link3_lanes(1);
+      value = '0;
+      while (!value[3] && sender.restart_mode[3])
+        read_register(0, REG_LINK_STATUS, value);
+      restarts = sender.restarts_sent[3];
+      while (sender.restart_mode[3] && !(sender.restarts_sent[3] > restarts && sender.probe_outstanding[3]))
+        @(posedge core_clk);
+      caught = sender.restart_mode[3];
+      if (!caught) begin
+        cycles(300);
+        drain(4000);
+      end
+    end
+    if (!caught)
+      report_error("link 3 finished its restart handshake before the core reset could catch it, three times");
+    $display("core reset with restart %0d and its read on link 3, %0d stores unreleased",
+             sender.restarts_sent[3], sender.unreleased_total());
+
+    // The pin rises 16 flits ahead of link 0's next marker, so the links
+    // align again while the sender still sends old stores.
+    stale = sender.stale_releases;
+    epoch = sender.epoch;
+    #0.3;
+    core_rst_n = 1'b0;
+    begin_core_reset();
+    cycles(20);
+    while (transmitter[0].position != 240)
+      @(posedge rx_clk[0][0]);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+
+    // requests sent before the links align at the marker may be lost
+    for (int l = 0; l < 4; l++)
+      sender.lossy_until[l] = cycle + 100;
+    in_reset_window = 0;
+    wait_restarted(epoch);
+
+    drops = 0;
+    for (int l = 0; l < 4; l++) begin
+      read_register(l, REG_STORE_DROPS + 8'(8 * l), value);
+      drops += value;
+    end
+    $display("%0d old stores dropped, %0d released between the count 0 messages and the restart",
+             drops, sender.stale_releases - stale);
+    if (sender.stale_releases != stale)
+      report_error($sformatf("%0d stores sent before the core reset were committed after it",
+                             sender.stale_releases - stale));
+    if (drops == 0)
+      report_error("no old store reached a link after the core reset during the handshake");
+
+    cycles(600);
+    drain(4000);
+    expect_register(2, REG_LINK_STATUS, 32'h0000_00FF);
+    expect_register(3, REG_SLOT_DROPS, 32'd0);
+    if (sender.stale_releases > 0)
+      report_error($sformatf("%0d stores committed between the count 0 messages and the restart over the run",
+                             sender.stale_releases));
   endtask
 
   task automatic lane_reset(int l, int n, int length_cycles, int watch_link);
@@ -1004,6 +1160,45 @@ module wcob_tb;
              now[2] - previous[2], now[3] - previous[3]);
   endtask
 
+  // The last store of a source is lost and the source falls quiet, so no
+  // gap opens. Only the time-out resend can recover it. A copy of it sent
+  // after it committed must then be dropped and counted.
+  task automatic quiet_source_lost(int source);
+    int last;
+    int lost_at;
+    int timeouts;
+    store_t lost;
+    logic [31:0] value;
+
+    last = sender.issued[source];
+    sender.withhold[sender.key(source, last)] = 1;
+    sender.issue_limit[source] = last + 1;
+    while (sender.issued[source] <= last)
+      @(posedge core_clk);
+    lost = sender.unreleased[source][last - sender.released[source]];
+    lost_at = cycle;
+    timeouts = sender.timeout_resends;
+
+    while (sender.released[source] <= last && cycle - lost_at < sender.stall_timeout + 1000)
+      @(posedge core_clk);
+    $display("quiet source %0d: last store released %0d cycles after it was lost", source, cycle - lost_at);
+    if (sender.released[source] <= last)
+      report_error($sformatf("the lost last store of quiet source %0d was not recovered in %0d cycles",
+                             source, cycle - lost_at));
+    if (sender.timeout_resends == timeouts)
+      report_error($sformatf("the lost last store of source %0d was recovered without a time-out resend", source));
+    read_register(0, REG_GAP_STATUS, value);
+    if (value[source])
+      report_error($sformatf("GAP_STATUS bit %0d set by a source with no later store", source));
+
+    // a late copy of the committed store
+    write_register(1, REG_SLOT_DROPS, 32'd0);
+    sender.forced[2].push_back(store_packet(lost));
+    cycles(150);
+    expect_register(3, REG_SLOT_DROPS, 32'd1);
+    sender.issue_limit[source] = 1 << 30;
+  endtask
+
   task automatic run_recovery();
     int delays [4][4];
     int overflows [4];
@@ -1063,9 +1258,14 @@ module wcob_tb;
     // three lanes ahead at once, more lost words than the backlog holds
     lanes_ahead(4'b1110, 17);
     expect_overflows(overflows, 51, overflows);
-
     cycles(300);
+
+    quiet_source_lost(13);
+
     drain(12000);
+    $display("FIGURE max_store_stay_cycles %0d", sender.max_stay);
+    $display("longest wait from a store and all older stores of its source sent to its release: %0d cycles",
+             sender.max_wait);
     expect_link_counters(REG_STORE_DROPS, '{0, 0, 0, 0});
     expect_link_counters(REG_CONFIG_DROPS, '{0, 0, 0, 0});
     expect_register(1, REG_LINK_STATUS, 32'h0000_00FF);
