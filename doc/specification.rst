@@ -693,18 +693,34 @@ split over the two ports.
 Bench tests from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample is a bench case:
+Each counterexample is a bench case. The bench sees only the ports, so it
+makes the traffic that leads to each case and judges what leaves the block.
 
-================================================================ ======================
-case                                                             bench run
-================================================================ ======================
-lane reset that drops the first restart after a core reset       ``test=core_reset``
-core reset while a restart and a ``LINK_STATUS`` read are on a   ``test=core_reset``
-link, old stores must not commit
-quiet source whose last store is lost, recovered by idle resend  ``test=recovery``
-resent copy arriving after its original committed, dropped and   ``test=recovery``
-counted, with the longest stay of a store reported
-two sources with the queue pattern above, both ports ready       ``test=order``
-write refused by commit reads until its bank is reserved, and a  ``test=backpressure``
-slot written again in the cycle after its release
-================================================================ ======================
+=============================================== ===================== ==================================================
+case                                            bench run             what the run checks
+=============================================== ===================== ==================================================
+lane reset that drops the first restart after   ``test=core_reset``   the lanes of link 3 are reset with the core and
+a core reset                                                          come back after the first restart was sent. The
+                                                                      handshake completes after two or more restarts
+core reset while a restart and a                ``test=core_reset``   the reset falls as the read behind a restart
+``LINK_STATUS`` read are on a link, old stores                        leaves for link 3, while links 0 to 2 carry
+must not commit                                                       stores that the sender sends for 60 more cycles.
+                                                                      No release comes between the count 0 messages and
+                                                                      the restart, and old stores are dropped
+quiet source whose last store is lost,          ``test=recovery``     source 13 loses its last store and sends no more.
+recovered by idle resend                                              The store is released after the time-out resend,
+                                                                      with its ``GAP_STATUS`` bit clear
+resent copy arriving after its original         ``test=recovery``     a copy of that store sent after its release makes
+committed, dropped and counted, with the                              ``SLOT_DROPS`` read exactly 1. The run prints
+longest stay of a store reported                                      ``FIGURE max_store_stay_cycles``
+two sources with the queue pattern above, both  ``test=order``        every source writes consecutive sectors from an
+ports ready                                                           aligned base, so any two sources whose runs start
+                                                                      on the same port queue A0 A3 B0 B3 on one port and
+                                                                      A1 A2 B1 B2 on the other. Order per source over
+                                                                      both ports, 1,150 stores or more per 1,000 cycles
+write refused by commit reads until its bank is ``test=backpressure`` three bank batches with both ports ready, so all
+reserved, and a slot written again in the                             links write one bank while it is read for
+cycle after its release                                               commits. No store dropped, every store released
+                                                                      within 384 cycles. The slot written again in the
+                                                                      cycle after its release is not provoked
+=============================================== ===================== ==================================================
