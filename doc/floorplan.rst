@@ -107,34 +107,51 @@ The partitions sit flush with the top of the core. Their origins are on the
 The SRAMs form two groups, banks 0 and 1 west of the middle and banks 2 and
 3 east of it, with a 160 um commit area between them. The fakeram pins are
 all on the west edge of the master, so R0 faces them west and MY faces them
-east. Each group is laid out as
+east. The west group is laid out as
 
 ::
 
-  data a (MY) | 12 | meta a (R0) over meta b (MY) | 12 | data b (R0)
+  data 0 (MY) | 12 | meta 0 (R0) | data 1 (MY) | 12 | meta 1 (R0) | commit area
 
-so the data and meta macro of one bank face the same 12 um logic channel,
-which holds that bank's write muxes and read registers. The two meta macros
-(42 high) stack to the height of a data macro (84). A group is 107.22 wide.
-The west group spans 90.99 to 198.21 and the east group 358.21 to 465.43.
+and the east group is its mirror image (meta 2 next to the commit area,
+data 3 at the east end). The data and meta macro of one bank face the same
+12 um logic channel. The meta macros (42 high) stand in the upper half of
+the row. Under meta 0 the outer channel widens to about 29, and under
+meta 1 the commit area reaches the pins of data 1. Where
+a meta and a data macro stand back to back they keep a gap of 0.216, so
+that the router sees no spacing error between their blockages. A group is
+then 2 x (33.25 + 16.72 + 12) + 0.216, or 124.2 wide once snapped to sites.
+The west group spans 74.25 to 198.43 and the east group 358.21 to 482.37.
+
+The order is set by routing. Over an SRAM only M5 to M7 are open, and of
+those only M6 runs east to west, so every wire from the commit area to a
+bank beyond the nearest macro has to pass over it on M6 or squeeze through
+the band. We first had both data macros of a group facing into the group,
+with the two meta macros stacked between the channels. Then all of both banks'
+wires (about 1,300 a group) and the far link's store bus crossed the inner
+data macro, and global routing overflowed by some 21,500 tracks. With the
+inner data macro turned towards the commit area, its 520 nets end at the
+group's inner edge. Only the outer bank and the store bus (about 1,250
+nets) still cross an SRAM, where the first order had about 2,000, against
+roughly 1,900 tracks by pitch (M6 over the 84 um row, and M2, M4 and M6 in
+the band). The figures are in ``runs/wcob/congestion.rst``.
 
 Rows are cut 1.08 beside and 0.54 above and below each macro. The
 channels between SRAMs keep rows of about 10 um, whose endcaps are tap cells,
 so every cell there is within reach of a tap.
 
 The strip is only about a third full, and an unguided placer spreads the
-top's logic over all of it. It then pulls each link FIFO towards its own
-partition, and the write crossbar from the FIFO heads to the banks crosses
-the die twice (we saw 1.1 ns paths in that state). Two guides keep the
-logic where the data flow wants it:
+top's logic over all of it. Soft placement blockages over the south corners
+outside the SRAM groups keep the logic in the band, the channels and the
+commit area. Everything else is left to the timing-driven placer. Two
+guides were tried and dropped:
 
-* Soft placement blockages over the south corners outside the SRAM groups
-  keep the logic in the band, the channels and the commit area.
-* The cells that drive each SRAM's inputs (the write data muxes and the bank
-  controls) are held in a region over the channel that the SRAM's pins face.
-  The link FIFO data then crosses to the bank early in the cycle, and only
-  the late bank grant has to reach the channel. Before this region the far
-  data macro of each group missed by 140 to 290 ps.
+* The cells that drive each SRAM's inputs, held in a region over the
+  channel that the SRAM faces, pulled all four link FIFO heads into every
+  channel (up to 6.6 times the tracks at the channel mouths).
+* The link FIFO heads and the write muxes, held together in a region at the
+  middle of the commit area, left the route no better and cost about 30 ps,
+  because the bank grants then had to reach the far groups.
 
 Top pins
 --------
@@ -173,15 +190,25 @@ default, which breaks the via spacing rule of the kit.
 Clocking
 --------
 
-``core_clk`` enters at the centre of the south edge. Its trunk runs north into
-the band under the partitions and then east and west along it. The four
-partition ``core_clk`` pins stand at the south centre of each partition,
-70 um (links 1 and 2) and 211 um (links 0 and 3) from the die pin along the
-band, so the near taps get matched delay to reach the four pins within about
-20 ps of each other. Inside a partition the core tree is kept near 150 ps.
-The top balances its own registers to the partition pins plus that latency,
-which keeps skew through the hierarchy under 100 ps and insertion under
-595 ps.
+``core_clk`` enters at the centre of the south edge. The register tree is
+built from the clock mux beside that pin, and the partitions get a trunk of
+their own. It runs north into the band under the partitions, then east and
+west to one hub for each pair of partitions, midway between their
+``core_clk`` pins, so that the four pins are reached over matched branches
+(within 3 ps of each other). ``scan_clk`` has the same trunk beside it.
+
+The partition's registers sit behind its own core tree, which its timing
+views give as about 232 ps at the slow corner and 138 ps at the fast one.
+The trunk is balanced so that the partition pins plus that latency meet the
+mean of the top's registers, by delay buffers on the trunks (or on the
+register tree's root when the partitions come late). After the tree the
+top's registers see 514 to 569 ps at SS, and the partitions' registers
+about 502 ps.
+
+The SRAM clock pins are taken off the tree builder's macro tree. Each SRAM
+gets a leaf buffer of its own beside its clock pin, fed from the net above
+the nearest register leaf, so it is clocked within about 20 ps of the
+registers around it.
 
 Each ``rx_clk<N>`` pin is in the middle of its lane's quarter of the north
 edge, and its tree stays in that column (350 ps insertion, 80 ps skew). The
@@ -191,9 +218,6 @@ synchronizer of lane N all lie within quarter N, and the pointer flops sit
 within about 2 um of their first synchronizer stage. Every bit of a Gray bus
 is then far under 600 ps, and the bits of one bus spread by much less than
 300 ps.
-
-In this phase the clocks are ideal. The tree numbers above are targets for
-clock tree synthesis.
 
 Scan
 ----

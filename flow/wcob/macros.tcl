@@ -1,11 +1,13 @@
 # Top macros: partitions along the north edge, SRAMs along the south edge
 # The partitions sit flush with the top of the core, u_link0 to the west,
 # each under its own PHY. The SRAMs form two groups either side of the
-# commit logic in the middle. In each group the data macro of one bank and
-# the meta macro of the same bank face one logic channel with their pin
-# edges, and the other bank mirrors that on a second channel:
+# commit logic in the middle. The data and meta macro of each bank face one
+# logic channel with their pin edges. West of the middle a group reads
 #
-#   data a (MY) | channel | meta a (R0) over meta b (MY) | channel | data b (R0)
+#   data 0 (MY) | channel | meta 0 (R0) | data 1 (MY) | channel | meta 1 (R0)
+#
+# and the east group is its mirror image. Each meta macro stands in the
+# upper half of the row.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -32,22 +34,41 @@ foreach link {0 1 2 3} {
 }
 
 # SRAM groups
+# Every wire between an SRAM group and the commit area crosses a vertical
+# line over the SRAMs, where only M6 runs east to west. The inner data macro
+# therefore has its pins towards the commit area, behind a channel and its
+# own meta macro, so that its 520 nets never pass over an SRAM. Only the
+# outer bank's wires and the far link's store bus still do.
 set data_width 33.25
 set meta_width 16.72
 set meta_height 42.0
 set logic_channel $plan(channel)
 set commit_width 160.0
-set group_width [expr {2 * $data_width + $meta_width + 2 * $logic_channel}]
+set group_width [expr {2 * ($data_width + $meta_width + $logic_channel)}]
 set centre [expr {$die_width / 2.0}]
-set groups [list [expr {$centre - $commit_width / 2.0 - $group_width}] {0 1} \
-                 [expr {$centre + $commit_width / 2.0}] {2 3}]
-foreach {left banks} $groups {
-    lassign $banks first second
-    set x [snap $left $grid(site)]
-    place_fixed bank\[$first\].u_data.u_ram $x $core_bottom MY
-    set x [snap [expr {$x + $data_width + $logic_channel}] $grid(site)]
-    place_fixed bank\[$first\].u_meta.u_ram $x [expr {$core_bottom + $meta_height}] R0
-    place_fixed bank\[$second\].u_meta.u_ram $x $core_bottom MY
-    set x [snap [expr {$x + $meta_width + $logic_channel}] $grid(site)]
-    place_fixed bank\[$second\].u_data.u_ram $x $core_bottom R0
-}
+set meta_y [expr {$core_bottom + $meta_height}]
+
+# A meta and a data macro back to back keep a gap of 0.216. Snapped to
+# sites without it they came 0.02 apart, which the router flags as M1 to M4
+# spacing between their blockages.
+set back_gap 0.216
+
+# west group, from its west end
+set x [snap [expr {$centre - $commit_width / 2.0 - $group_width}] $grid(site)]
+place_fixed bank\[0\].u_data.u_ram $x $core_bottom MY
+set x [snap [expr {$x + $data_width + $logic_channel}] $grid(site)]
+place_fixed bank\[0\].u_meta.u_ram $x $meta_y R0
+set x [snap [expr {$x + $meta_width + $back_gap}] $grid(site)]
+place_fixed bank\[1\].u_data.u_ram $x $core_bottom MY
+set x [snap [expr {$x + $data_width + $logic_channel}] $grid(site)]
+place_fixed bank\[1\].u_meta.u_ram $x $meta_y R0
+
+# east group, from the commit area
+set x [snap [expr {$centre + $commit_width / 2.0}] $grid(site)]
+place_fixed bank\[2\].u_meta.u_ram $x $meta_y MY
+set x [snap [expr {$x + $meta_width + $logic_channel}] $grid(site)]
+place_fixed bank\[2\].u_data.u_ram $x $core_bottom R0
+set x [snap [expr {$x + $data_width + $back_gap}] $grid(site)]
+place_fixed bank\[3\].u_meta.u_ram $x $meta_y MY
+set x [snap [expr {$x + $meta_width + $logic_channel}] $grid(site)]
+place_fixed bank\[3\].u_data.u_ram $x $core_bottom R0

@@ -20,9 +20,9 @@ foreach {left right} [list $core_left $west_end $east_start $core_right] {
     $blockage setSoft
 }
 
-# SRAM input drivers
+# SRAM input drivers and link FIFOs
 # These are left to the placer. Held in the channel that the SRAM pins face,
-# the write muxes pulled all four link FIFO heads into every channel, and
-# global routing then asked up to 6.6 times the tracks of the band at the
-# channel mouths. Placed freely they sit by the FIFO heads, and placement
-# slack fell only from 58.7 to 54.4 ps.
+# the write muxes pulled all four link FIFO heads into every channel. A
+# region that held the FIFO heads and write muxes together at the middle of
+# the commit area made the route no better and cost 30 ps of slack, because
+# the bank grants then run from the middle to the far macros.

@@ -25,7 +25,7 @@ finish-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 picture-top: runs/wcob/layout.png
 
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/final.def: THREADS = 6
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/final.def: THREADS = 8
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_LATE) flow/wcob/cts.tcl
 	rm -f $(TOP_BUILD)/4_cts.timing.txt

@@ -11,20 +11,20 @@ source flow/wcob/setup.tcl
 set_propagated_clock [all_clocks]
 
 # global route
-# The band and the M6 over the SRAMs carry every horizontal wire between the
-# SRAM groups and the commit area, and the strip has fewer tracks across
-# the group edges than nets (about 2,900 against 4,000). The route is
-# allowed to end with overflow, so that detailed routing shows where the
-# floorplan runs short instead of stopping here.
 set_global_routing_layer_adjustment M2-M7 0.05
-global_route -congestion_report_file $results/5_route.congestion.rpt -allow_congestion
+global_route -congestion_report_file $results/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage $results/5_route "global route"
 
-# No repair on these estimates. With the overflow, many nets take long
-# detours that detailed routing will not keep, and repair_design buffered
-# them into paths of over 3 ns. Timing is repaired on extracted wires in
-# the ECO stage instead.
+# repair on routed estimates
+# The write paths from a link FIFO head to the SRAM group at the far end of
+# the die are the longest in the top. Their repeaters are sized here, then
+# the route is redone for the cells that repair added or moved.
+repair_timing -setup -setup_margin 10
+detailed_placement
+global_route -congestion_report_file $results/5_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage $results/5_route "global route, repaired"
 
 # detailed route
 set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 900}]

@@ -48,3 +48,7 @@ buffered detoured nets into paths of 3.7 ns (core_clk WNS -3,673 ps before
 setup repair undid most of it, ending at -612 ps). The route stage now
 repairs nothing on those estimates, and the ECO stage repairs on extracted
 wires.
+
+The SRAM groups were later reordered so that the inner data macro of each
+group faces the commit area. The route then closed, and the route stage
+repairs on routed estimates again. ``congestion.rst`` has that record.
