@@ -5,8 +5,8 @@ The plan was reviewed twice by reviewers who had no part in it and were given
 only the requirements and the plan. They worked concrete cases through it
 and reported only faults they could show. The first review found the twelve
 faults in the first table, the second review the six in the second table,
-and one more was found while the port lists were fixed. The specification
-carries every fix, and no requirement was eased. The protocol models later
+one more was found while the port lists were fixed, and two in the layout.
+The specification carries every fix, and no requirement was eased. The protocol models later
 added four rules for the sender, which the specification lists under
 Protocol models.
 
@@ -223,3 +223,44 @@ Port lists
      - medium
      - The port is ``store_seq[6:0]``.
      - ``test=window``
+
+Layout
+------
+
+The layout brought two changes to the plan's floorplan and clocking, and
+both were worked through the same way: the failing case, counted on the
+placed or routed design, then the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With each data macro beside its two stacked meta macros, every wire of
+       both banks of an SRAM group crossed the inner data macro. Over an SRAM
+       only M6 runs east to west and the partitions block M1 to M6, so about
+       2,000 nets a side met about 1,900 tracks. The global route overflowed
+       by about 21,500 tracks and the router left 69,228 violations.
+     - high
+     - Each group reads data, channel, meta, data, channel, meta from the
+       die edge inward, so the inner data macro faces the commit area. Each
+       bank's data and meta macro still face one channel. The nets over the
+       inner data macro fell to 1,245 and 1,315.
+     - runs/wcob/congestion.rst, the top's routing check
+   * - 2
+     - The plan gave the partition's own core_clk tree about 150 ps. The
+       routed partition reaches its registers at 244 ps (SS), because its
+       pin passes two buffers and the clock mux before the tree and its
+       gated branches need a leaf level. A top balanced to 150 ps is about
+       90 ps early at its own registers against the partitions' store
+       interface.
+     - medium
+     - The top's tree is balanced to the latency that the partition's
+       timing views carry (about 232 ps at SS, 140 ps at FF). Insertion
+       through the hierarchy stays under 595 ps.
+     - the project's clock report, runs/wcob_link/clock_tree.rst
