@@ -13,48 +13,56 @@ under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 
 **Status.** Not signed off. The link partition `wcob_link` passes every
 check of the sign-off command (SIGNOFF PASS). The top `wcob` is placed,
-clocked, routed and streamed to GDS, but its route does not close: about
-4,000 nets cross from each SRAM group into the commit area against about
-2,900 tracks, and the router leaves 69,228 markers. Its sign-off run ends
-SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure.
-The RTL is frozen at commit dc79859: from there on an RTL change needs a
-reason from a report, a review finding or a failing test.
+clocked, routed without a router violation and streamed to GDS, and its
+whole sign-off run passes routing, DRC, LVS, equivalence, gate-level
+simulation, power, coverage and mutants, and meets setup in every mode and
+corner. It still misses the static IR drop limit at the SRAMs, the slew limit
+on the `test_mode` net, shift-mode hold by a few picoseconds at the fast
+corner and the core_clk skew through the hierarchy, and these stand in
+`signoff/pending` with their figures. The run's timing audit (sdc,
+constrained, exceptions, clocks) had not finished when this page was written,
+so those four checks are not judged at the top yet. The RTL is frozen at commit dc79859: from there on an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 | closed | open |
 |---|---|
-| specification, interface, review record, protocol models | top routing and everything judged on it: DRC, LVS, extracted timing, power and IR drop at the top |
-| RTL of both levels, testbench with twelve runs, coverage and mutants in CI | top setup with extracted wires, -97.7 ps at SS on the link FIFO to SRAM write paths |
-| partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | top sign-off record (`runs/signoff.csv` has the partition only) |
-| Gray-bus, latency, clock, Vt and floorplan reports | hierarchy-level figures that rest on the top's unfinished route are estimates |
-
+| specification, interface, review record, protocol models | top static IR drop: 3.79% on VDD and 3.28% on VSS at an SRAM, against 2.25% |
+| RTL of both levels, testbench with twelve runs, coverage and mutants in CI | top electrical: slew on `test_mode` up to 0.84 ns against 0.32 ns |
+| partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | top shift-mode hold at FF: -3.6 ps on 24 endpoints |
+| top routing, DRC, LVS, equivalence, power | a slot written again in the cycle after its release is not provoked by the bench |
+| Gray-bus, latency, Vt and floorplan reports, flat timing | core_clk skew through the hierarchy: 113.1 ps at SS against 100 ps |
+| | the top's timing audit and its sign-off record (`runs/signoff.csv` has the partition only) |
+| | the limits' planned cell counts differ from the requirements' |
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT: the partition's from its whole
-sign-off run, the top's from the flow's own extraction of the unfinished
-route (marked *estimate*), and the rest from the scripts named in
-`doc/reports.rst`.
+The partition's figures come from its whole sign-off run on commit 72da747
+(the same layout as commit 28d2ff0). The top's timing, routing, DRC, LVS
+and IR figures come from the whole top run on commit 72da747, whose timing
+audit (sdc, constrained, exceptions and clocks) had not finished when these
+figures were taken. The rest comes from the project's reports, copied under
+`runs/reports/`.
 
 | target | limit | wcob_link | wcob |
 |---|---|---|---|
-| core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +65.9 ps | -97.7 ps *estimate* |
-| hold at SS and FF | 8 ps uncertainty | +6.1 ps | +8.6 ps *estimate* |
-| rx_clk setup | 1.6 ns, 48 ps uncertainty | +935.5 ps | +691 ps *estimate* |
+| core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +65.9 ps | +43.6 ps |
+| hold at SS and FF, both modes | 8 ps uncertainty | +6.1 ps | +6.0 ps in func, -3.6 ps in shift at FF |
+| flat timing across the hierarchy | 941 ps | | +36.6 ps setup at SS, +21.6 ps hold across the partition pins |
 | throughput, all home ports ready | at least 1,150 stores per 1,000 cycles | 1,167 (workload run) | same bench |
 | lane-to-core latency | 2 rx + 8 core cycles (10.73 ns) | 5.36 ns worst | |
 | Gray bus, each bit | 600 ps | 141.9 ps worst (all 32 buses) | |
 | Gray bus, spread of a bus | 300 ps | 24.5 ps worst | |
 | rx_clk insertion and skew | 350 ps, 80 ps | 250.6 ps, 5.6 ps | |
-| core_clk insertion and skew through the hierarchy | 595 ps, 100 ps | | 555.6 ps, 88.7 ps *estimate* |
-| partition core_clk pins | about 20 ps apart | | 3.2 ps |
+| core_clk insertion and skew through the hierarchy | 595 ps, 100 ps | | 582.9 ps, 113.1 ps (missed) |
+| partition core_clk pins | about 20 ps apart | | 6.4 ps |
 | partition utilization | 58% | sized at 58%, 59.7% placed, 69.3% with hold and port buffers | |
 | top channels | 12 um at most | | 9.5 um between partitions, 11.85 um band, 12.0 um SRAM channels |
 | routing layers | M1 to M6 partition, M7 top, M8 and M9 power | M2 to M6 | M2 to M7, mesh on M8 and M9 |
-| SLVT share | 32% of cells at most | 1.4% | 4.2% |
-| static IR drop | 0.75% partition, 2.25% top | 0.24% | not measured (route open) |
-| DRC and LVS | no marker beyond a stock block's | clean | 69,228 router markers, 183 shorts, 108 opens |
-| cells (planned) | 26,000 per partition, 18,000 top | 13,355 synthesized, 18,979 placed | 46,272 synthesized, about 95,000 placed |
-
+| SLVT share | 32% of cells at most | 1.4% | 5.5% |
+| static IR drop | 0.75% partition, 2.25% top | 0.24% | 3.79% VDD, 3.28% VSS (missed) |
+| DRC, LVS, router | no marker beyond a stock block's | clean | clean |
+| slew on every net | Liberty's | met | 0.84 ns on `test_mode` against 0.32 ns (missed) |
+| cells (planned) | 26,000 per partition, 18,000 top | 13,355 synthesized, 18,979 placed | 46,272 synthesized, 93,876 placed |
 
 ## Building and testing
 
