@@ -6,9 +6,9 @@ One line per run that reached a stage. Slack figures are at the slow corner
 tree they use estimated wires and ideal clocks, so hold is not judged there.
 Area is the placed cell area with the utilization of the free core.
 
-=== ========= ================== ============ ========= ======== ======== ====== ================= =============================
+=== ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 run level     stage reached      core_clk WNS TNS (ps)  hold     overflow DRC    area              made from
-=== ========= ================== ============ ========= ======== ======== ====== ================= =============================
+=== ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 T1  wcob_link synthesis, depth 4 met          0         n/a      n/a      n/a    11,390 cells      trial RTL, queue depth 4
 T2  wcob_link global placement   +42.9 ps     0         n/a      n/a      n/a    2,823 um2, 59.7 % commit cb3bcc5
 T3  wcob      global placement   -1,576 ps    not kept  n/a      n/a      n/a    not kept          trial floorplan, no regions
@@ -18,16 +18,22 @@ T6  wcob      global placement   +58.7 ps     0         n/a      n/a      n/a   
 L1  wcob_link clock tree         +33.8 ps     0         +7.1 ps  n/a      n/a    not kept          commit 28d2ff0
 L2  wcob_link global route       +33.7 ps     0         +6.6 ps  none     n/a    not kept          commit 28d2ff0
 L3  wcob_link detailed route     +56.1 ps     0         +6.8 ps  none     0      3,257 um2, 69.3 % commit 28d2ff0
-L4  wcob_link sign-off, PASS     +65.9 ps     0         +6.1 ps  none     0      3,257 um2, 69.3 % commit f54b1d6
+L4  wcob_link sign-off, PASS     +65.9 ps     0         +6.1 ps  none     0      3,257 um2, 69.3 % commit 72da747
 P1  wcob      clock tree         +20.6 ps     0         +6.0 ps  n/a      n/a    not kept          commit f54b1d6
 P2  wcob      global route       -338.4 ps    -34,486   -52.0 ps 21,500   n/a    not kept          commit f54b1d6
 P3  wcob      detailed route     -134.2 ps    -2,504    -20.0 ps n/a      62,700 not kept          commit f54b1d6
 P4  wcob      ECO, final         -97.7 ps     -2,639    +8.6 ps  n/a      69,228 95,068 cells      commit f54b1d6
 P5  wcob      sign-off, FAIL     not timed    not timed n/a      n/a      69,228 95,068 cells      commit f54b1d6
-=== ========= ================== ============ ========= ======== ======== ====== ================= =============================
+P6  wcob      global route       -0.6 ps      -0.6      -61.9 ps 26 edges n/a    not kept          commit 72da747, new SRAM order
+P7  wcob      detailed route     +32.7 ps     0         -26.2 ps n/a      0      not kept          commit 72da747
+P8  wcob      ECO, final         +32.6 ps     0         +16.6 ps n/a      0      93,876 cells      commit 72da747
+P9  wcob      sign-off, open     +43.6 ps     0         -3.6 ps  n/a      0      93,876 cells      commit 72da747, IR 3.79 %
+=== ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
 The rx clocks keep over 690 ps of setup slack in every run. The records in
 ``trial/``, ``wcob_link/`` and ``wcob/`` explain the runs that decided
 something. Runs P2 to P5 use the flow's own extraction; the sign-off command
-could not time the top's unfinished route.
+could not time the top's unfinished route. P6 to P9 follow the new SRAM order
+of runs/wcob/congestion.rst, and P9 is the whole top sign-off run, whose
+hold figure is shift mode at FF.
