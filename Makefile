@@ -140,6 +140,9 @@ signoff-bench:
 	signoff run signoff/wcob_link.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_wcob_link
 	signoff run signoff/wcob.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_wcob
 
+# the placement step writes its DEF beside the database
+$(LINK)/3_place.def: $(LINK)/3_place.odb ;
+
 signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 	signoff run signoff/wcob_link.toml --early $(LINK)/3_place.def --out build/signoff/early_wcob_link
 	signoff run signoff/wcob.toml --early $(TOP)/synth.v --out build/signoff/early_wcob
