@@ -1,4 +1,4 @@
-# Top ECO on the routed database: repair on extracted wires, then an incremental route
+# Top ECO on the routed database, first round: repair on extracted wires, then an incremental route
 
 set level wcob
 source flow/common.tcl
@@ -13,7 +13,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # timing on extracted wires
 extract_for_timing
-report_stage $results/6_eco "routed"
+report_stage $results/6_repair "routed"
 
 # repair
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -37,7 +37,7 @@ global_route -end_incremental
 
 # route the touched nets
 set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 600}]
-route_detail $results/6_eco.drc.rpt $route_seconds
+route_detail $results/6_repair.drc.rpt $route_seconds
 set fillers {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -50,5 +50,5 @@ check_placement -verbose
 check_supply_pins
 
 extract_for_timing
-report_stage $results/6_eco "after the ECO"
-save_stage 6_eco
+report_stage $results/6_repair "after the ECO"
+save_stage 6_repair

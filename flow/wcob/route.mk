@@ -25,7 +25,8 @@ finish-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 picture-top: runs/wcob/layout.png
 
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/final.def: THREADS = 8
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_repair.odb $(TOP_BUILD)/6_eco.odb \
+	$(TOP_BUILD)/final.def: THREADS = 8
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_LATE) flow/wcob/cts.tcl
 	rm -f $(TOP_BUILD)/4_cts.timing.txt
@@ -36,9 +37,15 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_LATE) flow/wcob/route.tcl
 	rm -f $(TOP_BUILD)/5_route.timing.txt
 	$(call layout,flow/wcob/route.tcl,$(TOP_BUILD)/5_route.log)
 
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_LATE) flow/wcob/eco.tcl
-	rm -f $(TOP_BUILD)/6_eco.timing.txt
-	$(call layout,flow/wcob/eco.tcl,$(TOP_BUILD)/6_eco.log)
+$(TOP_BUILD)/6_repair.odb: $(TOP_BUILD)/5_route.odb $(TOP_LATE) flow/wcob/eco.tcl
+	rm -f $(TOP_BUILD)/6_repair.timing.txt
+	$(call layout,flow/wcob/eco.tcl,$(TOP_BUILD)/6_repair.log)
+
+# The second round times the shift mode as well
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_repair.odb $(TOP_LATE) constraints/wcob.shift.sdc flow/wcob/eco_final.tcl
+	rm -f $(TOP_BUILD)/6_eco.timing.txt $(TOP_BUILD)/6_eco.modes.txt
+	$(call layout,flow/wcob/eco_final.tcl,$(TOP_BUILD)/6_eco.log)
+	cat $(TOP_BUILD)/6_eco.modes.txt
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/6_eco.odb $(TOP_LATE) flow/wcob/finish.tcl
 	rm -f $(TOP_BUILD)/final.timing.txt

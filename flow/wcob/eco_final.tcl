@@ -1,0 +1,138 @@
+# Top ECO, second round in both modes: a buffer tree on test_mode and hold repair
+
+set level wcob
+source flow/common.tcl
+source flow/wcob/corners.tcl
+
+read_corner_libraries
+read_db $results/6_repair.odb
+set ::clock_tree_built 1
+
+# modes and scenes
+# The corner scenes of corners.tcl time func. Shift gets a scene of its own
+# at each corner, made before its constraints are read, because the port
+# budgets count from the tree's mean arrival in the mode's scenes.
+set_mode func
+source flow/wcob/setup.tcl
+set_propagated_clock [all_clocks]
+
+set views [partition_views]
+set_mode shift
+foreach {corner tag} {slow SS fast FF} {
+    set files [list [dict get $views $corner]]
+    foreach library [get_libs *] {
+        set file [get_property $library filename]
+        if {[string match *_${tag}_nldm_* $file] || [string match */fakeram* $file]} {
+            lappend files $file
+        }
+    }
+    define_scene shift_$corner -mode shift -liberty [lsort -unique $files]
+}
+read_sdc constraints/wcob.shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Worst slack, failing total and count of every scene, and the limit violators of each mode
+proc report_modes {file title} {
+    set out [open $file [expr {[file exists $file] ? "a" : "w"}]]
+    puts $out "== $title"
+    puts $out [format "%-6s %-11s %10s %10s %6s %10s %10s %6s" mode scene setup_ps setup_tns ends hold_ps hold_tns ends]
+    foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
+        set_mode $mode
+        foreach scene $scenes {
+            set row {}
+            foreach delay {max min} {
+                set worst none
+                foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "none" || $slack < $worst} { set worst $slack }
+                }
+                set total 0.0
+                set failing 0
+                foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+                    set total [expr {$total + [get_property $path slack]}]
+                    incr failing
+                }
+                if {$worst ne "none"} { set worst [format %.1f $worst] }
+                lappend row $worst [format %.1f $total] $failing
+            }
+            puts $out [format "%-6s %-11s %10s %10s %6d %10s %10s %6d" $mode $scene {*}$row]
+        }
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+        puts $out "$mode limits: [expr {[string trim $text] eq "" ? "none over" : "\n$text"}]"
+    }
+    set_mode func
+    close $out
+    puts [read [set channel [open $file]]][close $channel]
+}
+
+extract_for_timing
+report_modes $results/6_eco.modes.txt "before"
+
+# test_mode tree
+# test_mode runs from the south edge to one pin on each partition, across the
+# whole strip, and was left unbuffered by the earlier design repairs, because
+# it is under case analysis. A general repair at this point also rebuffered
+# some 800 other nets, so the tree is placed by hand: a feed in the commit
+# area, a root in the channel under the partitions, and a buffer below each
+# partition pin, so that no branch is much over 80 um. Sign-off read twice
+# the flow's slew on the 140 um branches of a first, smaller tree. The clock
+# mux keeps its pins on the port net. Each insert_buffer names its cell and
+# net, since it crashes here without them.
+proc insert_test_mode_buffer {name loads x y} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $loads] \
+        -location [list $x $y] -buffer_name test_mode_$name -net_name test_mode_$name]
+    get_full_name $buffer
+}
+
+remove_fillers
+global_route -start_incremental
+set link0 [insert_test_mode_buffer link0 u_link0/test_mode 198.0 92.0]
+set link1 [insert_test_mode_buffer link1 [list u_link1/test_mode $link0/A] 268.0 92.0]
+set link3 [insert_test_mode_buffer link3 u_link3/test_mode 478.0 92.0]
+set link2 [insert_test_mode_buffer link2 [list u_link2/test_mode $link3/A] 409.0 92.0]
+set root [insert_test_mode_buffer root [list $link1/A $link2/A] 338.0 92.0]
+insert_test_mode_buffer feed $root/A 300.0 46.0
+
+# hold in both modes
+# Only new and resized cells may move, as in the first round. Shift at the
+# fast corner binds. The tool reads its worst path some 16 ps worse than
+# sign-off does, and the 10 ps margin is kept on top of that.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match test_mode_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_timing -hold -hold_margin 10
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+global_connect
+global_route -end_incremental
+
+# route the touched nets
+set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 600}]
+route_detail $results/6_eco.drc.rpt $route_seconds
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply_pins
+
+extract_for_timing
+report_modes $results/6_eco.modes.txt "after"
+report_stage $results/6_eco "after the mode ECO"
+save_stage 6_eco

@@ -16,10 +16,12 @@ check of the sign-off command (SIGNOFF PASS). The top `wcob` is placed,
 clocked, routed without a router violation and streamed to GDS, and its
 whole sign-off run passes routing, DRC, LVS, equivalence, gate-level
 simulation, power, coverage and mutants, and meets setup in every mode and
-corner. It still misses the static IR drop limit at the SRAMs, the slew limit
-on the `test_mode` net, shift-mode hold by a few picoseconds at the fast
-corner and the core_clk skew through the hierarchy, and these stand in
-`signoff/pending` with their figures. The run's timing audit (sdc,
+corner. It still misses the static IR drop limit at the SRAMs, a buffer on
+1,058 of its ports and the core_clk skew through the hierarchy, and these
+stand in `signoff/pending` with their figures. Its run also missed the slew
+limit on `test_mode` and shift-mode hold at the fast corner by 3.6 ps; a
+second ECO round, committed after that run, mends both in a side build
+(`runs/wcob/eco.rst`) but has not had a whole run. The run's timing audit (sdc,
 constrained, exceptions, clocks) had not finished when this page was written,
 so those four checks are not judged at the top yet. The RTL is frozen at commit dc79859: from there on an RTL
 change needs a reason from a report, a review finding or a failing test.
@@ -27,8 +29,8 @@ change needs a reason from a report, a review finding or a failing test.
 | closed | open |
 |---|---|
 | specification, interface, review record, protocol models | top static IR drop: 3.79% on VDD and 3.28% on VSS at an SRAM, against 2.25% |
-| RTL of both levels, testbench with twelve runs, coverage and mutants in CI | top electrical: slew on `test_mode` up to 0.84 ns against 0.32 ns |
-| partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | top shift-mode hold at FF: -3.6 ps on 24 endpoints |
+| RTL of both levels, testbench with twelve runs, coverage and mutants in CI | top electrical: 1,058 ports without a buffer |
+| partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | a whole top run after the second ECO round (test_mode slew, shift hold) |
 | top routing, DRC, LVS, equivalence, power | a slot written again in the cycle after its release is not provoked by the bench |
 | Gray-bus, latency, Vt and floorplan reports, flat timing | core_clk skew through the hierarchy: 113.1 ps at SS against 100 ps |
 | | the top's timing audit and its sign-off record (`runs/signoff.csv` has the partition only) |
