@@ -23,6 +23,7 @@ partition spacing, first guess    8
 SRAM row height                   84
 top die margin                    2.16
 partition die margin              1.08
+top port buffer rows              1.08
 ================================= =======
 
 Partition outline
@@ -81,16 +82,21 @@ Top outline
 
 The top takes the partition's real size from its abstract. The core height is
 the partition (38.88), the channel (12) and the SRAM row (84), rounded down
-to whole rows (134.73), and the die is 139.05 high with the 2.16 margin. Four
+to whole rows (134.73), and the die would be 139.05 high with the 2.16 margin. Four
 times that, on the 0.432 grid, gives a width of 556.42. What is left over the
 four partitions parts them by 9.50, which is inside the 12 um channel limit.
 The flow stops with an error if the spacing comes out over 12.
 
+Four more rows (1.08) at the top of the core hold the buffers of the lane
+ports, between each pin on the north edge and the partition pin under it.
+They add to the height only, so the die is 140.13 high and the strip's
+aspect ratio becomes 3.97.
+
 =============================== ====================
 item                            size or place
 =============================== ====================
-die                             556.42 x 139.05
-core                            552.10 x 134.73
+die                             556.42 x 140.13
+core                            552.10 x 135.81
 partition                       130.90 x 38.88, R0
 partition spacing               9.50
 band under the partitions       11.85
@@ -101,8 +107,9 @@ commit area between the groups  160 wide
 Macro placement
 ---------------
 
-The partitions sit flush with the top of the core. Their origins are on the
-0.432 grid, so their pins land on the top's M5 tracks.
+The partitions sit right under the port buffer rows at the top of the core.
+Their origins are on the 0.432 grid, so their pins land on the top's M5
+tracks.
 
 The SRAMs form two groups, banks 0 and 1 west of the middle and banks 2 and
 3 east of it, with a 160 um commit area between them. The fakeram pins are

@@ -97,9 +97,9 @@ How the top is built
 --------------------
 
 The partition ``wcob_link`` is hardened once. Its abstract (LEF and one
-timing view per corner) is placed four times in the top, all R0, flush with
-the north edge of the core, on a grid that puts the partition pins on the
-top's M5 tracks. The partition routes on M1 to M6, and the top routes over
+timing view per corner) is placed four times in the top, all R0, under the
+rows of lane port buffers at the north edge of the core, on a grid that
+puts the partition pins on the top's M5 tracks. The partition routes on M1 to M6, and the top routes over
 it only on M7. The top is synthesized with the partition as a black box and
 placed, clocked and routed around the four instances. Flat timing across the
 hierarchy, with the partition's parasitics read under each instance, is run

@@ -14,6 +14,7 @@ set plan(partition_gap) 8.0
 set plan(sram_height) 84.0
 set plan(top_margin) 2.16
 set plan(partition_margin) 1.08
+set plan(port_rows) 1.08
 
 # grids
 set grid(row) 0.27

@@ -187,7 +187,9 @@ if {$level eq "wcob"} {
         set partition_bottom [expr {min($partition_bottom, $bottom)}]
         if {[$inst getName] ne "u_link$link"} { fail "[$inst getName] stands where u_link$link belongs" }
         if {[$inst getOrient] ne "R0"} { fail "[$inst getName] is [$inst getOrient], not R0" }
-        if {abs($top - [microns [$core yMax]]) > $tolerance} { fail "[$inst getName] is not flush with the north edge of the core" }
+        if {abs($top + $plan(port_rows) - [microns [$core yMax]]) > $tolerance} {
+            fail "[$inst getName] does not stand right under the port buffer rows at the north edge of the core"
+        }
         if {$previous ne ""} {
             set gap [gap_between $previous $box]
             if {$gap > $plan(channel) + $tolerance} { fail [format "u_link%d stands %.2f um from its neighbour" $link $gap] }

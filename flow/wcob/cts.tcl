@@ -27,6 +27,26 @@ proc pin_centre {iterm} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# port buffers
+# Sign-off wants a buffer between each switching port and the logic. The
+# lane ports' buffers legalize into the rows above the partitions. Clock
+# ports are left out by buffer_ports, so the lane clocks and core_clk get
+# theirs by hand, each right beside its pin.
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(l[0-3]_rx_clk[0-3]|core_clk)$} $name]} continue
+    lassign [pin_centre [lindex [$bterm getBPins] 0]] x y
+    set y [expr {$name eq "core_clk" ? $core_bottom + 0.27 : [microns [$core yMax]] - 0.27}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name ${name}_port -net_name ${name}_port
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 1
+    lappend port_buffers [[$buffer findITerm Y] getNet]
+}
+detailed_placement
+
 # clock root
 # Synthesis made the scan clock select of wcob_clock_mux one gate. As the
 # driver of the SRAM clock pins it was held in an SRAM channel's region,
@@ -64,6 +84,7 @@ set skip [list [[$block findBTerm core_clk] getNet]]
 foreach bterm [$block getBTerms] {
     if {[string match {l[0-3]_rx_clk[0-3]} [$bterm getName]]} { lappend skip [$bterm getNet] }
 }
+lappend skip {*}$port_buffers
 set_cts_config -skip_nets [lmap net $skip { $net getName }]
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L

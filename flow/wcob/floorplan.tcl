@@ -12,15 +12,17 @@ link_design wcob
 # outline
 # The strip is as tall as a partition, the channel below it and the SRAM
 # row, and aspect times as wide. What is left over the four partitions
-# parts them, and must stay within a channel's width.
+# parts them, and must stay within a channel's width. Four rows above the
+# partitions hold the lane ports' buffers and add to the height only.
 set db [ord::get_db]
 set partition [$db findMaster wcob_link]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
 set margin $plan(top_margin)
 set core_height [snap_down [expr {$partition_height + $plan(channel) + $plan(sram_height)}] $grid(row)]
+set die_width [snap [expr {$plan(aspect) * ($core_height + 2 * $margin)}] [expr {8 * $grid(site)}]]
+set core_height [expr {$core_height + $plan(port_rows)}]
 set die_height [expr {$core_height + 2 * $margin}]
-set die_width [snap [expr {$plan(aspect) * $die_height}] [expr {8 * $grid(site)}]]
 set core_width [expr {$die_width - 2 * $margin}]
 set gap [expr {($core_width - 4 * $partition_width) / 3.0}]
 puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, %.2f um apart" \

@@ -1,6 +1,6 @@
 # Top macros: partitions along the north edge, SRAMs along the south edge
-# The partitions sit flush with the top of the core, u_link0 to the west,
-# each under its own PHY. The SRAMs form two groups either side of the
+# The partitions sit under the rows of lane port buffers at the top of the
+# core, u_link0 to the west, each under its own PHY. The SRAMs form two groups either side of the
 # commit logic in the middle. The data and meta macro of each bank face one
 # logic channel with their pin edges. West of the middle a group reads
 #
@@ -30,7 +30,7 @@ proc place_fixed {name x y orientation} {
 set pitch [expr {9 * $grid(m5)}]
 foreach link {0 1 2 3} {
     set x [snap [expr {$core_left + $link * ($partition_width + $gap)}] $pitch]
-    place_fixed u_link$link $x [expr {$core_top - $partition_height}] R0
+    place_fixed u_link$link $x [expr {$core_top - $plan(port_rows) - $partition_height}] R0
 }
 
 # SRAM groups
