@@ -150,3 +150,54 @@ proc report_stage {stem title} {
     close $out
     puts [read [set channel [open $stem.timing.txt]]][close $channel]
 }
+
+# Partition clock balance
+# The partitions' own registers sit behind their core tree, so their pins
+# should see the clock that much ahead of the top's registers. The latency
+# is the one that the partition's view gives, which is 0 for the placed
+# abstract, whose arcs also start at the pin. Delay goes on both trunks
+# alike, or on the register tree's root when the partitions come late. The
+# script in update brings placement and parasitics up to date after a step.
+# The result is the number of steps taken.
+proc balance_partition_clock {update} {
+    set block [ord::get_db_block]
+    set partitions [lmap link {0 1 2 3} { $block findInst u_link$link }]
+    set clock_root [[[$block findInst core_clk_root] findITerm A] getNet]
+    for {set step 0} {$step < 24} {incr step} {
+        set gaps {}
+        foreach corner {slow fast} {
+            set target [expr {[mean_clock_arrival core_clk $corner] - [partition_core_latency $corner]}]
+            set arrival 0.0
+            foreach partition $partitions {
+                set arrival [expr {$arrival + [clock_arrival [$partition getName]/core_clk $corner] / 4.0}]
+            }
+            lappend gaps [expr {$target - $arrival}]
+            puts [format "trunk: partitions at %.1f ps, target %.1f ps at the %s corner" $arrival $target $corner]
+        }
+        set gap [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2.0}]
+        if {abs($gap) < 12.0} break
+        if {$gap > 0} {
+            foreach prefix {core_clk scan_clk} {
+                set root [$block findInst ${prefix}_root]
+                set net [[$root findITerm Y] getNet]
+                $root setDoNotTouch 0
+                $net setDoNotTouch 0
+                lassign [box_um [$root getBBox]] x y
+                insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] \
+                    -location [list $x [expr {$y + 0.27}]] -buffer_name ${prefix}_delay -net_name ${prefix}_delay
+                $root setDoNotTouch 1
+                $net setDoNotTouch 1
+            }
+        } else {
+            foreach iterm [$clock_root getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "core_clk_root"} { set tree_input $iterm }
+            }
+            lassign [box_um [[$tree_input getInst] getBBox]] x y
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+                -load_pins [get_pins [escape_name [[$tree_input getInst] getName]]/[[$tree_input getMTerm] getName]] \
+                -location [list $x [expr {$y + 0.27}]] -buffer_name clock_tree_delay -net_name clock_tree_delay
+        }
+        uplevel #0 $update
+    }
+    return $step
+}

@@ -155,50 +155,10 @@ build_trunk scan_clk $scan_feed [expr {$pin_x + 1.5}] [expr {$core_bottom + 2.16
 detailed_placement
 
 # trunk balance
-# The partitions' own registers sit behind their core tree, so their pins
-# should see the clock that much ahead of the top's registers. The latency
-# is the one that the partition's view gives, which is 0 for the placed
-# abstract, whose arcs also start at the pin. Delay goes on both trunks
-# alike, or on the register tree's root when the partitions come late.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
-
-proc partition_arrival {corner} {
-    global partitions
-    set sum 0.0
-    foreach partition $partitions {
-        set sum [expr {$sum + [clock_arrival [$partition getName]/core_clk $corner]}]
-    }
-    expr {$sum / [llength $partitions]}
-}
-
-for {set step 0} {$step < 24} {incr step} {
-    set gaps {}
-    foreach corner {slow fast} {
-        set target [expr {[mean_clock_arrival core_clk $corner] - [partition_core_latency $corner]}]
-        set arrival [partition_arrival $corner]
-        lappend gaps [expr {$target - $arrival}]
-        puts [format "trunk: partitions at %.1f ps, target %.1f ps at the %s corner" $arrival $target $corner]
-    }
-    set gap [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2.0}]
-    if {abs($gap) < 12.0} break
-    if {$gap > 0} {
-        foreach prefix {core_clk scan_clk} {
-            set root [$block findInst ${prefix}_root]
-            lassign [box_um [$root getBBox]] x y
-            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [[[$root findITerm Y] getNet] getName]] \
-                -location [list $x [expr {$y + 0.27}]] -buffer_name ${prefix}_delay -net_name ${prefix}_delay
-        }
-    } else {
-        foreach iterm [$clock_root getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "core_clk_root"} { set tree_input $iterm }
-        }
-        lassign [box_um [[$tree_input getInst] getBBox]] x y
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
-            -load_pins [get_pins [escape_name [[$tree_input getInst] getName]]/[[$tree_input getMTerm] getName]] \
-            -location [list $x [expr {$y + 0.27}]] -buffer_name clock_tree_delay -net_name clock_tree_delay
-    }
+balance_partition_clock {
     detailed_placement
     estimate_parasitics -placement
 }

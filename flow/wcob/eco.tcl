@@ -26,6 +26,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 global_route -start_incremental
+
+# partition clock balance
+# Routing moves the top's registers and the trunks apart by tens of ps, so
+# the balance of the tree stage is made again on extracted wires. Nets
+# whose pins change lose their wires and are routed again.
+set block [ord::get_db_block]
+set trunk_nets [lmap prefix {core_clk scan_clk} { [[$block findInst ${prefix}_root] findITerm Y] getNet }]
+lappend trunk_nets [[[$block findInst core_clk_root] findITerm A] getNet]
+if {[balance_partition_clock {}] > 0} {
+    foreach net $trunk_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
