@@ -187,12 +187,30 @@ Power
 
 The partition has M1 and M2 rails, M5 straps (0.12 wide) and M6 straps
 (0.288 wide), both at a 5.4 pitch, and its M6 straps are its supply pins.
-The top has the same rails, M5 and M6 straps at a 10.8 pitch, M7 straps
-(0.544) at 10.8, and an M8 and M9 mesh (1.6 wide) at 21.6. The top's M7
-straps cross the partitions and drop onto their M6 pins, and the M5 straps
-that pass over the SRAMs pick up the SRAMs' M4 supply pins. The M6 to M7
+The top has the same rails and M5 straps at 5.4, M6 straps at 10.8, M7
+straps (0.544) at 10.8, and an M8 and M9 mesh (1.8 wide) at 10.8. The top's
+M7 straps cross the partitions and drop onto their M6 pins. The M6 to M7
 and M8 to M9 vias are given a wider cut pitch than the grid generator's
 default, which breaks the via spacing rule of the kit.
+
+The SRAMs draw most of the top's current (12 mW for a data macro and 5 mW
+for a meta macro, against 5.8 mW for a whole partition), all of it through
+their M4 pin straps. With only the core's M5 straps over them, a 16.7 um
+wide meta macro met one or two M5 straps, and the whole run of the first
+grid read 3.79% of drop there. Each SRAM therefore has a grid of its own,
+with M5 straps at a 2.16 pitch over its M4 pins and M6 straps at 5.4, which
+hand the current to the core's M7 straps. M6 is the only layer that runs
+east to west over the SRAMs, and a denser M6 costs it about 7% of its
+tracks there. The M8 and M9 mesh, which carries no signals, is twice as
+dense and a little wider than the first one.
+
+The bumps stand in a checkerboard, so that each rail has a bump about
+every 50 um: in the rows at y = 24 and 115 a VDD bump every 43.2 um from
+x = 8.76 and a VSS bump every 43.2 um from x = 27.76, and in the row at
+y = 69.5 the other way round. A bump's 16 um pad lands on every M9 strap of
+its rail under it. ``scripts/bump_sources.tcl`` turns this into the feed
+points of sign-off, three along the pad on each strap, and writes the
+``[power.sources]`` table of the top's sign-off configuration.
 
 Clocking
 --------

@@ -2,7 +2,8 @@
 
 REPORT_SCRATCH := build/reports_scratch
 
-.PHONY: reports report-views-link report-views-top report-gray report-clock report-flat report-vt report-cases
+.PHONY: reports report-views-link report-views-top report-gray report-clock report-flat report-vt report-cases \
+	report-grid bump-sources
 
 reports: report-gray report-clock report-flat report-vt
 
@@ -44,6 +45,17 @@ report-vt:
 		rm -f build/reports/vt_share_$$level.rpt; \
 		LEVEL=$$level $(call report_run,scripts/vt_share.tcl,build/reports/vt_share_$$level.rpt,$(REPORT_SCRATCH)/vt_share_$$level.log); \
 	done; exit $$status
+
+# grid
+# The drop of the top's grid under the macros' current alone, from the layout
+# tool's solver, and the bump feed points for the sign-off configuration
+report-grid: build/wcob/2_floorplan.odb
+	mkdir -p build/reports
+	LAYOUT=$< OUT=build/reports/grid_drop.rpt $(call layout,scripts/grid_drop.tcl,$(REPORT_SCRATCH)/grid_drop.log)
+
+bump-sources: build/wcob/2_floorplan.odb
+	LAYOUT=$< OUT=build/wcob/power_sources.toml $(call layout,scripts/bump_sources.tcl,build/wcob/bump_sources.log)
+	@echo "build/wcob/power_sources.toml holds the [power.sources] table of signoff/wcob.toml"
 
 # Each report must fail under limits that no layout meets, and the Gray-bus
 # report on a netlist where one first stage has another name

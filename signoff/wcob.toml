@@ -82,89 +82,245 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# Bumps in a checkerboard over the M9 strap pairs, 21.6 um apart in x and
-# 45.5 um in y, so each rail has a bump about every 50 um. A 16 um pad
-# feeds its own strap at three points under the pad.
+# Bumps in a checkerboard, each rail's about every 50 um, with a 16 um pad
+# fed at three points on each M9 strap of its rail under the pad. The table
+# is written by scripts/bump_sources.tcl from the top's floorplan.
 [power.sources]
 VDD = [
-    ["M9", 8.76, 18.0], ["M9", 8.76, 24.0], ["M9", 8.76, 30.0],
-    ["M9", 8.76, 109.0], ["M9", 8.76, 115.0], ["M9", 8.76, 121.0],
-    ["M9", 30.36, 63.5], ["M9", 30.36, 69.5], ["M9", 30.36, 75.5],
-    ["M9", 51.96, 18.0], ["M9", 51.96, 24.0], ["M9", 51.96, 30.0],
-    ["M9", 51.96, 109.0], ["M9", 51.96, 115.0], ["M9", 51.96, 121.0],
-    ["M9", 73.56, 63.5], ["M9", 73.56, 69.5], ["M9", 73.56, 75.5],
-    ["M9", 95.16, 18.0], ["M9", 95.16, 24.0], ["M9", 95.16, 30.0],
-    ["M9", 95.16, 109.0], ["M9", 95.16, 115.0], ["M9", 95.16, 121.0],
-    ["M9", 116.76, 63.5], ["M9", 116.76, 69.5], ["M9", 116.76, 75.5],
-    ["M9", 138.36, 18.0], ["M9", 138.36, 24.0], ["M9", 138.36, 30.0],
-    ["M9", 138.36, 109.0], ["M9", 138.36, 115.0], ["M9", 138.36, 121.0],
-    ["M9", 159.96, 63.5], ["M9", 159.96, 69.5], ["M9", 159.96, 75.5],
-    ["M9", 181.56, 18.0], ["M9", 181.56, 24.0], ["M9", 181.56, 30.0],
-    ["M9", 181.56, 109.0], ["M9", 181.56, 115.0], ["M9", 181.56, 121.0],
-    ["M9", 203.16, 63.5], ["M9", 203.16, 69.5], ["M9", 203.16, 75.5],
-    ["M9", 224.76, 18.0], ["M9", 224.76, 24.0], ["M9", 224.76, 30.0],
-    ["M9", 224.76, 109.0], ["M9", 224.76, 115.0], ["M9", 224.76, 121.0],
-    ["M9", 246.36, 63.5], ["M9", 246.36, 69.5], ["M9", 246.36, 75.5],
-    ["M9", 267.96, 18.0], ["M9", 267.96, 24.0], ["M9", 267.96, 30.0],
-    ["M9", 267.96, 109.0], ["M9", 267.96, 115.0], ["M9", 267.96, 121.0],
-    ["M9", 289.56, 63.5], ["M9", 289.56, 69.5], ["M9", 289.56, 75.5],
-    ["M9", 311.16, 18.0], ["M9", 311.16, 24.0], ["M9", 311.16, 30.0],
-    ["M9", 311.16, 109.0], ["M9", 311.16, 115.0], ["M9", 311.16, 121.0],
-    ["M9", 332.76, 63.5], ["M9", 332.76, 69.5], ["M9", 332.76, 75.5],
-    ["M9", 354.36, 18.0], ["M9", 354.36, 24.0], ["M9", 354.36, 30.0],
-    ["M9", 354.36, 109.0], ["M9", 354.36, 115.0], ["M9", 354.36, 121.0],
-    ["M9", 375.96, 63.5], ["M9", 375.96, 69.5], ["M9", 375.96, 75.5],
-    ["M9", 397.56, 18.0], ["M9", 397.56, 24.0], ["M9", 397.56, 30.0],
-    ["M9", 397.56, 109.0], ["M9", 397.56, 115.0], ["M9", 397.56, 121.0],
-    ["M9", 419.16, 63.5], ["M9", 419.16, 69.5], ["M9", 419.16, 75.5],
-    ["M9", 440.76, 18.0], ["M9", 440.76, 24.0], ["M9", 440.76, 30.0],
-    ["M9", 440.76, 109.0], ["M9", 440.76, 115.0], ["M9", 440.76, 121.0],
-    ["M9", 462.36, 63.5], ["M9", 462.36, 69.5], ["M9", 462.36, 75.5],
-    ["M9", 483.96, 18.0], ["M9", 483.96, 24.0], ["M9", 483.96, 30.0],
-    ["M9", 483.96, 109.0], ["M9", 483.96, 115.0], ["M9", 483.96, 121.0],
-    ["M9", 505.56, 63.5], ["M9", 505.56, 69.5], ["M9", 505.56, 75.5],
-    ["M9", 527.16, 18.0], ["M9", 527.16, 24.0], ["M9", 527.16, 30.0],
-    ["M9", 527.16, 109.0], ["M9", 527.16, 115.0], ["M9", 527.16, 121.0],
-    ["M9", 548.76, 63.5], ["M9", 548.76, 69.5], ["M9", 548.76, 75.5],
+    ["M9", 6.96, 18.0],
+    ["M9", 6.96, 24.0],
+    ["M9", 6.96, 30.0],
+    ["M9", 50.16, 18.0],
+    ["M9", 50.16, 24.0],
+    ["M9", 50.16, 30.0],
+    ["M9", 93.36, 18.0],
+    ["M9", 93.36, 24.0],
+    ["M9", 93.36, 30.0],
+    ["M9", 136.56, 18.0],
+    ["M9", 136.56, 24.0],
+    ["M9", 136.56, 30.0],
+    ["M9", 179.76, 18.0],
+    ["M9", 179.76, 24.0],
+    ["M9", 179.76, 30.0],
+    ["M9", 222.96, 18.0],
+    ["M9", 222.96, 24.0],
+    ["M9", 222.96, 30.0],
+    ["M9", 266.16, 18.0],
+    ["M9", 266.16, 24.0],
+    ["M9", 266.16, 30.0],
+    ["M9", 309.36, 18.0],
+    ["M9", 309.36, 24.0],
+    ["M9", 309.36, 30.0],
+    ["M9", 352.56, 18.0],
+    ["M9", 352.56, 24.0],
+    ["M9", 352.56, 30.0],
+    ["M9", 395.76, 18.0],
+    ["M9", 395.76, 24.0],
+    ["M9", 395.76, 30.0],
+    ["M9", 438.96, 18.0],
+    ["M9", 438.96, 24.0],
+    ["M9", 438.96, 30.0],
+    ["M9", 482.16, 18.0],
+    ["M9", 482.16, 24.0],
+    ["M9", 482.16, 30.0],
+    ["M9", 525.36, 18.0],
+    ["M9", 525.36, 24.0],
+    ["M9", 525.36, 30.0],
+    ["M9", 28.56, 63.5],
+    ["M9", 28.56, 69.5],
+    ["M9", 28.56, 75.5],
+    ["M9", 71.76, 63.5],
+    ["M9", 71.76, 69.5],
+    ["M9", 71.76, 75.5],
+    ["M9", 114.96, 63.5],
+    ["M9", 114.96, 69.5],
+    ["M9", 114.96, 75.5],
+    ["M9", 158.16, 63.5],
+    ["M9", 158.16, 69.5],
+    ["M9", 158.16, 75.5],
+    ["M9", 201.36, 63.5],
+    ["M9", 201.36, 69.5],
+    ["M9", 201.36, 75.5],
+    ["M9", 244.56, 63.5],
+    ["M9", 244.56, 69.5],
+    ["M9", 244.56, 75.5],
+    ["M9", 287.76, 63.5],
+    ["M9", 287.76, 69.5],
+    ["M9", 287.76, 75.5],
+    ["M9", 330.96, 63.5],
+    ["M9", 330.96, 69.5],
+    ["M9", 330.96, 75.5],
+    ["M9", 374.16, 63.5],
+    ["M9", 374.16, 69.5],
+    ["M9", 374.16, 75.5],
+    ["M9", 417.36, 63.5],
+    ["M9", 417.36, 69.5],
+    ["M9", 417.36, 75.5],
+    ["M9", 460.56, 63.5],
+    ["M9", 460.56, 69.5],
+    ["M9", 460.56, 75.5],
+    ["M9", 503.76, 63.5],
+    ["M9", 503.76, 69.5],
+    ["M9", 503.76, 75.5],
+    ["M9", 546.96, 63.5],
+    ["M9", 546.96, 69.5],
+    ["M9", 546.96, 75.5],
+    ["M9", 6.96, 109.0],
+    ["M9", 6.96, 115.0],
+    ["M9", 6.96, 121.0],
+    ["M9", 50.16, 109.0],
+    ["M9", 50.16, 115.0],
+    ["M9", 50.16, 121.0],
+    ["M9", 93.36, 109.0],
+    ["M9", 93.36, 115.0],
+    ["M9", 93.36, 121.0],
+    ["M9", 136.56, 109.0],
+    ["M9", 136.56, 115.0],
+    ["M9", 136.56, 121.0],
+    ["M9", 179.76, 109.0],
+    ["M9", 179.76, 115.0],
+    ["M9", 179.76, 121.0],
+    ["M9", 222.96, 109.0],
+    ["M9", 222.96, 115.0],
+    ["M9", 222.96, 121.0],
+    ["M9", 266.16, 109.0],
+    ["M9", 266.16, 115.0],
+    ["M9", 266.16, 121.0],
+    ["M9", 309.36, 109.0],
+    ["M9", 309.36, 115.0],
+    ["M9", 309.36, 121.0],
+    ["M9", 352.56, 109.0],
+    ["M9", 352.56, 115.0],
+    ["M9", 352.56, 121.0],
+    ["M9", 395.76, 109.0],
+    ["M9", 395.76, 115.0],
+    ["M9", 395.76, 121.0],
+    ["M9", 438.96, 109.0],
+    ["M9", 438.96, 115.0],
+    ["M9", 438.96, 121.0],
+    ["M9", 482.16, 109.0],
+    ["M9", 482.16, 115.0],
+    ["M9", 482.16, 121.0],
+    ["M9", 525.36, 109.0],
+    ["M9", 525.36, 115.0],
+    ["M9", 525.36, 121.0],
 ]
 VSS = [
-    ["M9", 6.16, 63.5], ["M9", 6.16, 69.5], ["M9", 6.16, 75.5],
-    ["M9", 27.76, 18.0], ["M9", 27.76, 24.0], ["M9", 27.76, 30.0],
-    ["M9", 27.76, 109.0], ["M9", 27.76, 115.0], ["M9", 27.76, 121.0],
-    ["M9", 49.36, 63.5], ["M9", 49.36, 69.5], ["M9", 49.36, 75.5],
-    ["M9", 70.96, 18.0], ["M9", 70.96, 24.0], ["M9", 70.96, 30.0],
-    ["M9", 70.96, 109.0], ["M9", 70.96, 115.0], ["M9", 70.96, 121.0],
-    ["M9", 92.56, 63.5], ["M9", 92.56, 69.5], ["M9", 92.56, 75.5],
-    ["M9", 114.16, 18.0], ["M9", 114.16, 24.0], ["M9", 114.16, 30.0],
-    ["M9", 114.16, 109.0], ["M9", 114.16, 115.0], ["M9", 114.16, 121.0],
-    ["M9", 135.76, 63.5], ["M9", 135.76, 69.5], ["M9", 135.76, 75.5],
-    ["M9", 157.36, 18.0], ["M9", 157.36, 24.0], ["M9", 157.36, 30.0],
-    ["M9", 157.36, 109.0], ["M9", 157.36, 115.0], ["M9", 157.36, 121.0],
-    ["M9", 178.96, 63.5], ["M9", 178.96, 69.5], ["M9", 178.96, 75.5],
-    ["M9", 200.56, 18.0], ["M9", 200.56, 24.0], ["M9", 200.56, 30.0],
-    ["M9", 200.56, 109.0], ["M9", 200.56, 115.0], ["M9", 200.56, 121.0],
-    ["M9", 222.16, 63.5], ["M9", 222.16, 69.5], ["M9", 222.16, 75.5],
-    ["M9", 243.76, 18.0], ["M9", 243.76, 24.0], ["M9", 243.76, 30.0],
-    ["M9", 243.76, 109.0], ["M9", 243.76, 115.0], ["M9", 243.76, 121.0],
-    ["M9", 265.36, 63.5], ["M9", 265.36, 69.5], ["M9", 265.36, 75.5],
-    ["M9", 286.96, 18.0], ["M9", 286.96, 24.0], ["M9", 286.96, 30.0],
-    ["M9", 286.96, 109.0], ["M9", 286.96, 115.0], ["M9", 286.96, 121.0],
-    ["M9", 308.56, 63.5], ["M9", 308.56, 69.5], ["M9", 308.56, 75.5],
-    ["M9", 330.16, 18.0], ["M9", 330.16, 24.0], ["M9", 330.16, 30.0],
-    ["M9", 330.16, 109.0], ["M9", 330.16, 115.0], ["M9", 330.16, 121.0],
-    ["M9", 351.76, 63.5], ["M9", 351.76, 69.5], ["M9", 351.76, 75.5],
-    ["M9", 373.36, 18.0], ["M9", 373.36, 24.0], ["M9", 373.36, 30.0],
-    ["M9", 373.36, 109.0], ["M9", 373.36, 115.0], ["M9", 373.36, 121.0],
-    ["M9", 394.96, 63.5], ["M9", 394.96, 69.5], ["M9", 394.96, 75.5],
-    ["M9", 416.56, 18.0], ["M9", 416.56, 24.0], ["M9", 416.56, 30.0],
-    ["M9", 416.56, 109.0], ["M9", 416.56, 115.0], ["M9", 416.56, 121.0],
-    ["M9", 438.16, 63.5], ["M9", 438.16, 69.5], ["M9", 438.16, 75.5],
-    ["M9", 459.76, 18.0], ["M9", 459.76, 24.0], ["M9", 459.76, 30.0],
-    ["M9", 459.76, 109.0], ["M9", 459.76, 115.0], ["M9", 459.76, 121.0],
-    ["M9", 481.36, 63.5], ["M9", 481.36, 69.5], ["M9", 481.36, 75.5],
-    ["M9", 502.96, 18.0], ["M9", 502.96, 24.0], ["M9", 502.96, 30.0],
-    ["M9", 502.96, 109.0], ["M9", 502.96, 115.0], ["M9", 502.96, 121.0],
-    ["M9", 524.56, 63.5], ["M9", 524.56, 69.5], ["M9", 524.56, 75.5],
-    ["M9", 546.16, 18.0], ["M9", 546.16, 24.0], ["M9", 546.16, 30.0],
-    ["M9", 546.16, 109.0], ["M9", 546.16, 115.0], ["M9", 546.16, 121.0],
+    ["M9", 25.76, 18.0],
+    ["M9", 25.76, 24.0],
+    ["M9", 25.76, 30.0],
+    ["M9", 68.96, 18.0],
+    ["M9", 68.96, 24.0],
+    ["M9", 68.96, 30.0],
+    ["M9", 112.16, 18.0],
+    ["M9", 112.16, 24.0],
+    ["M9", 112.16, 30.0],
+    ["M9", 155.36, 18.0],
+    ["M9", 155.36, 24.0],
+    ["M9", 155.36, 30.0],
+    ["M9", 198.56, 18.0],
+    ["M9", 198.56, 24.0],
+    ["M9", 198.56, 30.0],
+    ["M9", 241.76, 18.0],
+    ["M9", 241.76, 24.0],
+    ["M9", 241.76, 30.0],
+    ["M9", 284.96, 18.0],
+    ["M9", 284.96, 24.0],
+    ["M9", 284.96, 30.0],
+    ["M9", 328.16, 18.0],
+    ["M9", 328.16, 24.0],
+    ["M9", 328.16, 30.0],
+    ["M9", 371.36, 18.0],
+    ["M9", 371.36, 24.0],
+    ["M9", 371.36, 30.0],
+    ["M9", 414.56, 18.0],
+    ["M9", 414.56, 24.0],
+    ["M9", 414.56, 30.0],
+    ["M9", 457.76, 18.0],
+    ["M9", 457.76, 24.0],
+    ["M9", 457.76, 30.0],
+    ["M9", 500.96, 18.0],
+    ["M9", 500.96, 24.0],
+    ["M9", 500.96, 30.0],
+    ["M9", 544.16, 18.0],
+    ["M9", 544.16, 24.0],
+    ["M9", 544.16, 30.0],
+    ["M9", 4.16, 63.5],
+    ["M9", 4.16, 69.5],
+    ["M9", 4.16, 75.5],
+    ["M9", 47.36, 63.5],
+    ["M9", 47.36, 69.5],
+    ["M9", 47.36, 75.5],
+    ["M9", 90.56, 63.5],
+    ["M9", 90.56, 69.5],
+    ["M9", 90.56, 75.5],
+    ["M9", 133.76, 63.5],
+    ["M9", 133.76, 69.5],
+    ["M9", 133.76, 75.5],
+    ["M9", 176.96, 63.5],
+    ["M9", 176.96, 69.5],
+    ["M9", 176.96, 75.5],
+    ["M9", 220.16, 63.5],
+    ["M9", 220.16, 69.5],
+    ["M9", 220.16, 75.5],
+    ["M9", 263.36, 63.5],
+    ["M9", 263.36, 69.5],
+    ["M9", 263.36, 75.5],
+    ["M9", 306.56, 63.5],
+    ["M9", 306.56, 69.5],
+    ["M9", 306.56, 75.5],
+    ["M9", 349.76, 63.5],
+    ["M9", 349.76, 69.5],
+    ["M9", 349.76, 75.5],
+    ["M9", 392.96, 63.5],
+    ["M9", 392.96, 69.5],
+    ["M9", 392.96, 75.5],
+    ["M9", 436.16, 63.5],
+    ["M9", 436.16, 69.5],
+    ["M9", 436.16, 75.5],
+    ["M9", 479.36, 63.5],
+    ["M9", 479.36, 69.5],
+    ["M9", 479.36, 75.5],
+    ["M9", 522.56, 63.5],
+    ["M9", 522.56, 69.5],
+    ["M9", 522.56, 75.5],
+    ["M9", 25.76, 109.0],
+    ["M9", 25.76, 115.0],
+    ["M9", 25.76, 121.0],
+    ["M9", 68.96, 109.0],
+    ["M9", 68.96, 115.0],
+    ["M9", 68.96, 121.0],
+    ["M9", 112.16, 109.0],
+    ["M9", 112.16, 115.0],
+    ["M9", 112.16, 121.0],
+    ["M9", 155.36, 109.0],
+    ["M9", 155.36, 115.0],
+    ["M9", 155.36, 121.0],
+    ["M9", 198.56, 109.0],
+    ["M9", 198.56, 115.0],
+    ["M9", 198.56, 121.0],
+    ["M9", 241.76, 109.0],
+    ["M9", 241.76, 115.0],
+    ["M9", 241.76, 121.0],
+    ["M9", 284.96, 109.0],
+    ["M9", 284.96, 115.0],
+    ["M9", 284.96, 121.0],
+    ["M9", 328.16, 109.0],
+    ["M9", 328.16, 115.0],
+    ["M9", 328.16, 121.0],
+    ["M9", 371.36, 109.0],
+    ["M9", 371.36, 115.0],
+    ["M9", 371.36, 121.0],
+    ["M9", 414.56, 109.0],
+    ["M9", 414.56, 115.0],
+    ["M9", 414.56, 121.0],
+    ["M9", 457.76, 109.0],
+    ["M9", 457.76, 115.0],
+    ["M9", 457.76, 121.0],
+    ["M9", 500.96, 109.0],
+    ["M9", 500.96, 115.0],
+    ["M9", 500.96, 121.0],
+    ["M9", 544.16, 109.0],
+    ["M9", 544.16, 115.0],
+    ["M9", 544.16, 121.0],
 ]
