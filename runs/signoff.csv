@@ -1,4 +1,5 @@
 name,figure,value
+wcob_link,bench_max_store_stay_cycles,932
 wcob_link,bench_stores_per_kcycle,1167
 wcob_link,cell_area_um2,3257.49
 wcob_link,core_area_um2,4727.19
@@ -8,7 +9,7 @@ wcob_link,exceptions,14
 wcob_link,hold_slack_ns,0.006116
 wcob_link,max_delays_ns,0.6
 wcob_link,period_ns,0.941
-wcob_link,power_mw,5.8281
+wcob_link,power_mw,5.82715
 wcob_link,setup_slack_ns,0.065898
 wcob_link,synth_cells,13365
 wcob_link,timed_endpoints,22314
