@@ -62,8 +62,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(LINK_G
 		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 
-# OpenROAD's save_image wrote no file offscreen here, so KLayout draws it
-runs/wcob/layout.png: $(TOP_BUILD)/final.gds flow/wcob/picture.py
-	mkdir -p runs/wcob
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd platform_lyp=$(PLATFORM)/KLayout/asap7.lyp \
-		-r flow/wcob/picture.py > $(TOP_BUILD)/picture.log 2>&1
+# layout picture for the records
+runs/wcob/layout.png: $(TOP_BUILD)/final.def flow/wcob/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/wcob/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
