@@ -226,9 +226,19 @@ The partition's registers sit behind its own core tree, which its timing
 views give as about 232 ps at the slow corner and 138 ps at the fast one.
 The trunk is balanced so that the partition pins plus that latency meet the
 mean of the top's registers, by delay buffers on the trunks (or on the
-register tree's root when the partitions come late). After the tree the
-top's registers see 514 to 569 ps at SS, and the partitions' registers
-about 502 ps.
+register tree's root when the partitions come late). Because the trunk
+reaches the partition pins in about 290 ps at the slow corner on estimated
+wires, the register tree's root gets a chain of delay buffers at the tree
+stage, and the top's own registers then arrive at 525 to 572 ps.
+
+Routing moves the two apart again. On extracted wires the trunk is faster
+than estimated (233 ps to the pins) and the partitions' registers came
+about 70 ps ahead of the top's mean at the slow corner. The first ECO round
+therefore runs the same balance on extracted wires and adds three delay
+buffers to each trunk. It also moves the two registers that the tree
+builder had left a level deeper than the rest (at 581 and 577 ps on the
+flow's extraction, against a mean of 535) to the nearest leaf that arrives
+near the mean. The project's clock report gives the resulting figures.
 
 The SRAM clock pins are taken off the tree builder's macro tree. Each SRAM
 gets a leaf buffer of its own beside its clock pin, fed from the net above

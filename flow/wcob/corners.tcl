@@ -91,6 +91,12 @@ if {[info commands extract_for_timing] eq ""} {
     }
 }
 
+# Centre of a pin, in um
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Clock arrival at a pin, midway between early and late, in ps
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }

@@ -22,11 +22,6 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # port buffers
 # Sign-off wants a buffer between each switching port and the logic. The
 # lane ports' buffers legalize into the rows above the partitions. Clock

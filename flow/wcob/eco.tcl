@@ -40,6 +40,52 @@ if {[balance_partition_clock {}] > 0} {
     }
 }
 
+# late clock sinks
+# The tree builder leaves a few registers a level deeper than the rest, on a
+# leaf that drives a long wire to them (600 ps at the slow corner against a
+# mean of 552, over the 595 ps insertion limit). Each register more than
+# 25 ps behind the mean moves to the nearest leaf that reaches its own
+# registers within 10 ps of the mean.
+set mean [mean_clock_arrival core_clk slow]
+set leaves {}
+set late {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set arrivals {}
+    foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set time [clock_arrival [escape_name [[$sink getInst] getName]]/[[$sink getMTerm] getName] slow]
+        lappend arrivals $time
+        if {$time > $mean + 25.0} { lappend late [list $sink $time] }
+    }
+    if {[llength $arrivals] && abs([tcl::mathfunc::max {*}$arrivals] - $mean) < 10.0} {
+        lappend leaves $output
+    }
+}
+foreach item $late {
+    lassign $item sink time
+    lassign [pin_centre $sink] x y
+    set best ""
+    foreach output $leaves {
+        lassign [pin_centre $output] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set target $output
+        }
+    }
+    if {$best eq ""} break
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect [$target getNet]
+    foreach net [list $old [$target getNet]] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts [format "late sink: %s/%s at %.1f ps moves to %s, %.1f um away" [[$sink getInst] getName] \
+        [[$sink getMTerm] getName] $time [[$target getInst] getName] $best]
+}
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
