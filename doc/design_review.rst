@@ -227,9 +227,9 @@ Port lists
 Layout
 ------
 
-The layout brought two changes to the plan's floorplan and clocking, and
-both were worked through the same way: the failing case, counted on the
-placed or routed design, then the fix.
+The layout brought four changes to the plan's floorplan, clocking and power
+grid, and each was worked through the same way: the failing case, counted on
+the placed or routed design, then the fix.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +264,23 @@ placed or routed design, then the fix.
        timing views carry (about 232 ps at SS, 140 ps at FF). Insertion
        through the hierarchy stays under 595 ps.
      - the project's clock report, runs/wcob_link/clock_tree.rst
+   * - 3
+     - The plan put the partitions flush with the north edge, so each lane
+       pin met its partition pin 2.16 um below with no room between. The
+       top's whole sign-off run found 1,058 ports with no buffer before the
+       logic (the lane data, valid and clock pins, ``core_clk`` and
+       ``config_rsp_ready``).
+     - medium
+     - Four rows above the partitions hold a buffer for each lane port, and
+       every other switching port gets one beside its pin. The die grows by
+       1.08 um in height only.
+     - the top's electrical check, runs/wcob/signoff3.rst
+   * - 4
+     - The plan's top grid (M5 to M7 at 10.8, M8 and M9 at 21.6) fed each
+       SRAM's M4 pins through one or two thin M5 straps. At 5 mW, a meta
+       SRAM saw 3.79% of static drop against the top's 2.25%.
+     - high
+     - Each SRAM has its own M5 (2.16) and M6 (5.4) straps, the core's M5
+       straps are at 5.4 and the M8 and M9 mesh at 10.8. The drop fell to
+       1.86%.
+     - the top's IR drop check, ``make report-grid``, runs/wcob/signoff3.rst
