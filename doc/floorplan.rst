@@ -80,10 +80,10 @@ With 67 pins in a 32.7 quarter the lane pins stand about 0.49 apart, and the
 Top outline
 -----------
 
-The top takes the partition's real size from its abstract. The core height is
-the partition (38.88), the channel (12) and the SRAM row (84), rounded down
-to whole rows (134.73), and the die would be 139.05 high with the 2.16 margin. Four
-times that, on the 0.432 grid, gives a width of 556.42. What is left over the
+The top takes the partition's real size from its abstract. The core height
+is the partition (38.88), the channel (12) and the SRAM row (84), rounded
+down to whole rows (134.73), and the die would be 139.05 high with the 2.16
+margin. Four times that, on the 0.432 grid, gives a width of 556.42. What is left over the
 four partitions parts them by 9.50, which is inside the 12 um channel limit.
 The flow stops with an error if the spacing comes out over 12.
 

@@ -149,6 +149,24 @@ between the SRAM groups), not a channel, and is listed without a judgement.
 Channels are compared with the same 0.01 um tolerance as the floorplan check,
 because the macro edges sit on the placement grid.
 
+Power grid
+----------
+
+``make report-grid`` compares power grids, and judges nothing. It reads the
+top's floorplan and runs the layout tool's own static solver with each SRAM
+at the power of the specification (12 mW a data macro, 5 mW a meta macro)
+and each partition at the power of its own sign-off run (5.8 mW). The top's
+standard cells draw nothing here, so the figures show how well the grid
+carries the macros' current, ahead of placement. The feed points are those
+of the top's sign-off configuration. The report lists the largest drop at
+each macro on each rail, in ``build/reports/grid_drop.rpt``. IR drop itself
+is judged by sign-off on the final layout.
+
+``make bump-sources`` writes the feed points from the floorplan's M9 straps
+to ``build/wcob/power_sources.toml``, which is the ``[power.sources]`` table
+of the top's sign-off configuration. It has to be copied there by hand
+after a change to the grid.
+
 Limits
 ------
 

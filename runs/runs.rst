@@ -28,6 +28,13 @@ P6  wcob      global route       -0.6 ps      -0.6      -61.9 ps 26 edges n/a   
 P7  wcob      detailed route     +32.7 ps     0         -26.2 ps n/a      0      not kept          commit 72da747
 P8  wcob      ECO, final         +32.6 ps     0         +16.6 ps n/a      0      93,876 cells      commit 72da747
 P9  wcob      sign-off, open     +43.6 ps     0         -3.6 ps  n/a      0      93,876 cells      commit 72da747, IR 3.79 %
+L5  wcob_link sign-off, PASS     +65.9 ps     0         +6.1 ps  none     0      3,257 um2, 69.3 % commit a46caea, rebuilt
+P10 wcob      clock tree         +33.0 ps     0         +4.9 ps  n/a      n/a    not kept          commit f6c8f83, port rows
+P11 wcob      global route       +8.3 ps      0         -14.5 ps 38 cells n/a    not kept          commit f6c8f83
+P12 wcob      detailed route     +52.6 ps     0         -12.0 ps n/a      0      not kept          commit f6c8f83
+P13 wcob      ECO, final         +52.5 ps     0         +12.6 ps n/a      0      48,203 um2, 64 %  commit f6c8f83
+P14 wcob      sign-off, stopped  +66.3 ps     0         +4.0 ps  n/a      0      48,203 um2, 64 %  commit f6c8f83, IR 1.86 %
+P15 wcob      ECO, final         +52.4 ps     0         +15.0 ps n/a      0      48,203 um2, 64 %  commit dc9cb9f, late sinks
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -37,3 +44,11 @@ something. Runs P2 to P5 use the flow's own extraction; the sign-off command
 could not time the top's unfinished route. P6 to P9 follow the new SRAM order
 of runs/wcob/congestion.rst, and P9 is the whole top sign-off run, whose
 hold figure is shift mode at FF.
+
+L5 is the partition's whole run on its layout rebuilt from a clean folder,
+which came out the same as L4's. P10 to P15 add the lane port rows, the
+SRAM grid, the bump feed points and the partition clock balance on routed
+wires (runs/wcob/signoff3.rst). P11's overflow is counted in congested
+global-route cells, each over by one track. P14 was stopped during its
+timing audit, and its hold figure is shift mode at FF. P15 adds the move of
+two late clock sinks.

@@ -1,9 +1,11 @@
 Report copies
 =============
 
-These are copies of the project's own reports (``make -k reports`` and
-``make latency``, whose scripts ``doc/reports.rst`` describes), written on
-the routed partition of commit 28d2ff0 and the routed top of commit 72da747.
-Each file names the database and parasitics it read. The clock report fails
-on the skew through the hierarchy at SS (113.1 ps against 100), and every
-other report passes.
+These are copies of the project's own reports (``make -k reports``,
+``make report-grid`` and ``make latency``, whose scripts ``doc/reports.rst``
+describes). The timing, clock, Gray-bus and Vt reports were written on the
+routed partition of commit 28d2ff0 (rebuilt unchanged on commit a46caea)
+and the routed top of commit dc9cb9f, with the parasitics of the whole
+sign-off runs of those layouts. The grid report read the top's floorplan of
+commit f6c8f83, and the latency report the RTL. Each file names the
+database and parasitics it read. Every report passes.
