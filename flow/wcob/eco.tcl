@@ -44,8 +44,10 @@ if {[balance_partition_clock {}] > 0} {
 # The tree builder leaves a few registers a level deeper than the rest, on a
 # leaf that drives a long wire to them (600 ps at the slow corner against a
 # mean of 552, over the 595 ps insertion limit). Each register more than
-# 25 ps behind the mean moves to the nearest leaf that reaches its own
-# registers within 10 ps of the mean.
+# 25 ps behind the mean moves to the nearest leaf of the same tree that
+# reaches its own registers within 10 ps of the mean. The tree builder names
+# a leaf after its root net, so the name tells the tree, and a leaf behind
+# another clock gate never takes the register.
 set mean [mean_clock_arrival core_clk slow]
 set leaves {}
 set late {}
@@ -60,14 +62,18 @@ foreach inst [$block getInsts] {
         if {$time > $mean + 25.0} { lappend late [list $sink $time] }
     }
     if {[llength $arrivals] && abs([tcl::mathfunc::max {*}$arrivals] - $mean) < 10.0} {
-        lappend leaves $output
+        regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> root
+        dict lappend leaves $root $output
     }
 }
 foreach item $late {
     lassign $item sink time
     lassign [pin_centre $sink] x y
+    foreach driver [[$sink getNet] getITerms] {
+        if {[$driver isOutputSignal]} { regexp {^clkbuf_leaf_[0-9]+_(.*)$} [[$driver getInst] getName] -> root }
+    }
     set best ""
-    foreach output $leaves {
+    foreach output [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
         lassign [pin_centre $output] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best} {
@@ -75,7 +81,7 @@ foreach item $late {
             set target $output
         }
     }
-    if {$best eq ""} break
+    if {$best eq ""} continue
     set old [$sink getNet]
     $sink disconnect
     $sink connect [$target getNet]
