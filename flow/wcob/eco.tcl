@@ -41,55 +41,37 @@ if {[balance_partition_clock {}] > 0} {
 }
 
 # late clock sinks
-# The tree builder leaves a few registers a level deeper than the rest, on a
-# leaf that drives a long wire to them (600 ps at the slow corner against a
-# mean of 552, over the 595 ps insertion limit). Each register more than
-# 25 ps behind the mean moves to the nearest leaf of the same tree that
-# reaches its own registers within 10 ps of the mean. The tree builder names
-# a leaf after its root net, so the name tells the tree, and a leaf behind
-# another clock gate never takes the register.
+# The tree builder leaves a few registers on a leaf of their own, a level
+# below the rest of their branch and at the end of a long wire (600 ps at
+# the slow corner against a mean of 552, over the 595 ps insertion limit).
+# Such a register takes its leaf's input net instead, which keeps it on its
+# own clock tree, and a leaf left without a load goes.
 set mean [mean_clock_arrival core_clk slow]
-set leaves {}
 set late {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    set arrivals {}
-    foreach sink [[$output getNet] getITerms] {
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
         if {![$sink isInputSignal]} continue
         set time [clock_arrival [escape_name [[$sink getInst] getName]]/[[$sink getMTerm] getName] slow]
-        lappend arrivals $time
-        if {$time > $mean + 25.0} { lappend late [list $sink $time] }
-    }
-    if {[llength $arrivals] && abs([tcl::mathfunc::max {*}$arrivals] - $mean) < 10.0} {
-        regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> root
-        dict lappend leaves $root $output
+        if {$time > $mean + 25.0} { lappend late [list $inst $sink $time] }
     }
 }
 foreach item $late {
-    lassign $item sink time
-    lassign [pin_centre $sink] x y
-    foreach driver [[$sink getNet] getITerms] {
-        if {[$driver isOutputSignal]} { regexp {^clkbuf_leaf_[0-9]+_(.*)$} [[$driver getInst] getName] -> root }
-    }
-    set best ""
-    foreach output [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
-        lassign [pin_centre $output] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set target $output
-        }
-    }
-    if {$best eq ""} continue
-    set old [$sink getNet]
+    lassign $item leaf sink time
+    set input [[$leaf findITerm A] getNet]
+    set output [$sink getNet]
     $sink disconnect
-    $sink connect [$target getNet]
-    foreach net [list $old [$target getNet]] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $sink connect $input
+    puts [format "late sink: %s/%s at %.1f ps moves from %s to its input net %s" [[$sink getInst] getName] \
+        [[$sink getMTerm] getName] $time [$leaf getName] [$input getName]]
+    if {[llength [$output getITerms]] == 1} {
+        set moved [lsearch -all -inline -not -exact $moved $leaf]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $output
+    } elseif {[$output getWire] ne "NULL"} {
+        odb::dbWire_destroy [$output getWire]
     }
-    puts [format "late sink: %s/%s at %.1f ps moves to %s, %.1f um away" [[$sink getInst] getName] \
-        [[$sink getMTerm] getName] $time [[$target getInst] getName] $best]
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
 }
 
 repair_timing -setup -setup_margin 0
