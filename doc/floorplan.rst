@@ -235,10 +235,13 @@ Routing moves the two apart again. On extracted wires the trunk is faster
 than estimated (233 ps to the pins) and the partitions' registers came
 about 70 ps ahead of the top's mean at the slow corner. The first ECO round
 therefore runs the same balance on extracted wires and adds three delay
-buffers to each trunk. It also moves the two registers that the tree
-builder had left a level deeper than the rest (at 581 and 577 ps on the
-flow's extraction, against a mean of 535) to the nearest leaf that arrives
-near the mean. The project's clock report gives the resulting figures.
+buffers to each trunk. Two registers had been left by the tree builder
+alone on a leaf a level below the rest of their branch, at the end of a
+long wire (581 and 577 ps on the flow's extraction, against a mean of 535).
+Each takes its leaf's input net instead, and the empty leaf goes. A move to
+another leaf would be wrong here, because the nearest leaves near the mean
+belong to gated trees. The project's clock report gives the resulting
+figures.
 
 The SRAM clock pins are taken off the tree builder's macro tree. Each SRAM
 gets a leaf buffer of its own beside its clock pin, fed from the net above

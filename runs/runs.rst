@@ -35,6 +35,9 @@ P12 wcob      detailed route     +52.6 ps     0         -12.0 ps n/a      0     
 P13 wcob      ECO, final         +52.5 ps     0         +12.6 ps n/a      0      48,203 um2, 64 %  commit f6c8f83
 P14 wcob      sign-off, stopped  +66.3 ps     0         +4.0 ps  n/a      0      48,203 um2, 64 %  commit f6c8f83, IR 1.86 %
 P15 wcob      ECO, final         +52.4 ps     0         +15.0 ps n/a      0      48,203 um2, 64 %  commit dc9cb9f, late sinks
+P16 wcob      sign-off, FAIL     +66.3 ps     0         +7.2 ps  n/a      0      48,203 um2, 64 %  commit dc9cb9f, equiv fails
+P17 wcob      ECO, final         +52.5 ps     0         +13.2 ps n/a      0      48,203 um2, 64 %  commit 9cd2ce7
+P18 wcob      sign-off, no audit +66.3 ps     0         +4.8 ps  n/a      0      48,203 um2, 64 %  commit 9cd2ce7, IR 1.86 %
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -51,4 +54,7 @@ SRAM grid, the bump feed points and the partition clock balance on routed
 wires (runs/wcob/signoff3.rst). P11's overflow is counted in congested
 global-route cells, each over by one track. P14 was stopped during its
 timing audit, and its hold figure is shift mode at FF. P15 adds the move of
-two late clock sinks.
+two late clock sinks, which broke both registers in P16
+(runs/wcob/signoff4.rst). P17 moves them up their own tree instead, and P18
+is every check of the sign-off command but the timing audit on that layout
+(runs/wcob/signoff5.rst).

@@ -1,4 +1,15 @@
 name,figure,value
+wcob,bench_max_store_stay_cycles,932
+wcob,bench_stores_per_kcycle,1167
+wcob,cell_area_um2,13633.9
+wcob,core_area_um2,74980.2
+wcob,die_area_um2,77970.6
+wcob,hold_slack_ns,0.004831
+wcob,period_ns,0.941
+wcob,power_mw,145.01
+wcob,setup_slack_ns,0.06634
+wcob,synth_cells,46260
+wcob,wire_length_um,1.24646e+06
 wcob_link,bench_max_store_stay_cycles,932
 wcob_link,bench_stores_per_kcycle,1167
 wcob_link,cell_area_um2,3257.49
