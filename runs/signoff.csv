@@ -4,11 +4,15 @@ wcob,bench_stores_per_kcycle,1167
 wcob,cell_area_um2,13633.9
 wcob,core_area_um2,74980.2
 wcob,die_area_um2,77970.6
+wcob,excepted_endpoints,72
+wcob,exceptions,14
 wcob,hold_slack_ns,0.004831
+wcob,max_delays_ns,0.75
 wcob,period_ns,0.941
 wcob,power_mw,145.01
 wcob,setup_slack_ns,0.06634
 wcob,synth_cells,46260
+wcob,timed_endpoints,66484
 wcob,wire_length_um,1.24646e+06
 wcob_link,bench_max_store_stay_cycles,932
 wcob_link,bench_stores_per_kcycle,1167

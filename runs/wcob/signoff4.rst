@@ -31,6 +31,21 @@ the power check among them, stopped in the restart handshake::
 The checks that do not simulate passed as in the previous run: electrical
 (13 of 13), slack (42 of 42), parasitics, corners, mutants, LVS and routing.
 
+The timing audit ran to its end in this run, 3 hours 5 minutes after the
+start, and passed in both modes::
+
+  PASS  exceptions   3 of 3 items passed, 11066 s
+  PASS  clocks       10 of 10 items passed, 11068 s
+  PASS  sdc          39 of 39 items passed, 11082 s
+  PASS  constrained  19 of 19 items passed, 11084 s
+  PASS  levels       1 of 1 items passed
+  PASS  goals        1 of 1 items passed
+  SIGNOFF FAIL wcob (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir
+
+It counted 66,484 timed endpoints, 14 exceptions and 72 excepted endpoints.
+These are the first verdicts of the audit at the top, and its four figures
+stand in runs/signoff.csv beside those of the final layout's run.
+
 Fix
 ---
 

@@ -3,10 +3,11 @@ Fifth top sign-off: the final layout without the timing audit
 
 This run read the top of commit 9cd2ce7, whose first ECO round moves each of
 the two late registers up to its leaf's input net (runs/wcob/signoff4.rst
-has the move that broke them). A whole run takes over two hours
-at the top, most of it in the timing audit, which works through the top's
-1,855 ports one at a time in each mode. That did not fit before the work
-had to be handed in, so every other check was run at once::
+has the move that broke them). A whole run took 3 hours 5
+minutes at the top (runs/wcob/signoff4.rst), most of it in the timing audit, which works through the top's
+1,855 ports one at a time in each mode. A whole run on this layout would
+not have ended in time for this hand-off, so every other check was run at
+once::
 
   signoff run signoff/wcob.toml --record --only lock,design,bench,coverage,
       mutants,gatesim,size,equiv,rtl,structure,crossings,placement,macros,
@@ -62,6 +63,7 @@ What was not run
 ----------------
 
 The sdc, constrained, exceptions and clocks checks were not run on this
-layout. The whole run of commit dc9cb9f (runs/wcob/signoff4.rst) ran them
-on a layout that differs from this one in the clock nets of two registers
-and in the repair around them.
+layout. The whole run of commit dc9cb9f (runs/wcob/signoff4.rst) passed all
+four on a layout that differs from this one in the clock nets of two
+registers and in the repair around them. runs/signoff.csv holds this run's
+figures and the audit's four figures from that run.

@@ -19,20 +19,20 @@ every check of the sign-off command except the timing audit (sdc,
 constrained, exceptions and clocks) was run at once, and all of them pass:
 function, equivalence, gate-level simulation, power, IR drop, electrical,
 slack in both modes at every corner, routing, DRC and LVS. The timing audit
-takes over two hours at the top, and no whole top run has reached its end
-on this layout. The last whole run (commit dc9cb9f,
-`runs/wcob/signoff4.rst`) read a layout in which an ECO had moved two
-registers onto gated clocks, which equivalence caught; its timing audit
-result is given below once it has finished. The RTL is frozen at commit
+alone takes close to three hours at the top. It passed in both modes (sdc,
+constrained, exceptions and clocks) in the last whole run (commit dc9cb9f,
+`runs/wcob/signoff4.rst`), which read a layout in which an ECO had moved two
+registers onto gated clocks. Equivalence caught that, and the final layout
+mends it. No single whole run has judged the final layout. The RTL is frozen at commit
 dc79859: from there on an RTL change needs a reason from a report, a review
 finding or a failing test.
 
 | closed | open |
 |---|---|
-| specification, interface, review record, protocol models | a whole top sign-off run that ends on the final layout (the timing audit alone takes over two hours) |
+| specification, interface, review record, protocol models | one whole top sign-off run on the final layout (its checks passed in two runs: all but the timing audit on it, the audit on the layout before) |
 | RTL of both levels, testbench with twelve runs, coverage and mutants in CI | a slot written again in the cycle after its release is not provoked by the bench |
 | partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | the limits' planned cell counts differ from the requirements' |
-| top layout: every sign-off check but the timing audit passes on the final layout | |
+| top layout: every sign-off check but the timing audit passes on the final layout, and the audit passed on the one before | |
 | top port buffers, IR drop (1.86%), core_clk skew through the hierarchy (35.8 ps) | |
 | Gray-bus, latency, Vt, clock and floorplan reports, flat timing | |
 
