@@ -12,20 +12,20 @@ under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
 **Status.** Not signed off as a whole. The link partition `wcob_link` passes
-every check of the sign-off command (SIGNOFF PASS, rebuilt from a clean
-folder in this round). The top `wcob` is placed, clocked, routed without a
-router violation and streamed to GDS. On its final layout (commit 9cd2ce7)
-every check of the sign-off command except the timing audit (sdc,
-constrained, exceptions and clocks) was run at once, and all of them pass:
-function, equivalence, gate-level simulation, power, IR drop, electrical,
-slack in both modes at every corner, routing, DRC and LVS. The timing audit
-alone takes close to three hours at the top. It passed in both modes (sdc,
-constrained, exceptions and clocks) in the last whole run (commit dc9cb9f,
+every check of the sign-off command (SIGNOFF PASS, on its layout rebuilt
+from a clean folder and recorded at commit a46caea). The top `wcob` is
+placed, clocked, routed without a router violation and streamed to GDS. On
+its final layout (commit 9cd2ce7) every check of the sign-off command
+except the timing audit (sdc, constrained, exceptions and clocks) was run at
+once, and all of them pass: function, equivalence, gate-level simulation,
+power, IR drop, electrical, slack in both modes at every corner, routing,
+DRC and LVS. The timing audit alone takes close to three hours at the top.
+It passed in both modes in the last whole run (commit dc9cb9f,
 `runs/wcob/signoff4.rst`), which read a layout in which an ECO had moved two
 registers onto gated clocks. Equivalence caught that, and the final layout
-mends it. No single whole run has judged the final layout. The RTL is frozen at commit
-dc79859: from there on an RTL change needs a reason from a report, a review
-finding or a failing test.
+mends it. No single whole run has judged the final layout. The RTL is
+frozen at commit dc79859: from there on an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 | closed | open |
 |---|---|
