@@ -24,21 +24,39 @@ abstract is placed four times.
 ============== ============= =========================== ================== =======================
 level          module        instances                   planned cells      hardened
 ============== ============= =========================== ================== =======================
-link partition ``wcob_link`` ``u_link0`` to ``u_link3``, 52,000 each        yes, placed four times,
+link partition ``wcob_link`` ``u_link0`` to ``u_link3``, 13,400 each        yes, placed four times,
                              west to east                                   all R0
-top            ``wcob``                                  36,000 and 8 SRAMs yes, on the partition
+top            ``wcob``                                  46,300 and 8 SRAMs yes, on the partition
                                                                             abstract
 ============== ============= =========================== ================== =======================
 
-The planned cell counts are the ones in the sign-off limits. They do not
-agree with the earlier estimates, and we record the difference plainly. The
-customer's requirements estimate about 26,000 cells per partition and 18,000
-for the top. The design review of the plan counted the listed logic at about
-15,000 cells per partition and 35,000 to 40,000 for the top. The sign-off
-limits hold 52,000 and 36,000 as ceilings with room for scan, repair buffers
-and the register policy of synthesis. The first synthesis gives the real
-counts, which are kept in runs/, and the planned sizes are corrected from
-them without padding or cutting function.
+The planned cell counts are those of the sign-off limits, and they count
+synthesized cells. They come from the first synthesis of each level and
+differ from the customer's requirements, which estimate about 26,000 cells
+per partition and 18,000 for the top (122,000 for the block). We record the
+difference plainly, because neither level was padded or cut to meet an
+estimate.
+
+The partition comes out at about half its estimate because its logic is
+smaller than estimated. The design review of the plan counted its listed
+logic at about 10,000 cells. The link queue is the one size that the
+requirements leave open (2 to 6 entries), and an entry adds only about 990
+cells, so even the deepest queue leaves the partition near 13,400.
+
+The top comes out at two and a half times its estimate, because the
+estimate left out most of what the top holds. Its listed registers alone
+come to about 14,600 flops, and the design review counted 35,000 to 40,000
+cells once the muxes, repeaters and SRAM hold buffers around them are added.
+In the first synthesis the link FIFOs (about 10,800 cells), the output
+buffer (10,300), the tracker (8,000) and the skid registers (4,700) make up
+most of the top.
+
+The locked ``cells`` setting of each level is a ceiling at about twice the
+planned count (27,000 for the partition, 92,500 for the top), and the size
+check of sign-off allows synthesized cells up to 1.5 times that setting. The
+limits also set a goal on die area, which follows the outline of the section
+Outline below: 4,940 to 5,240 um2 for the partition and 75,600 to 80,300 um2
+for the top.
 
 The sign-off configurations are ``signoff/wcob_link.toml`` and
 ``signoff/wcob.toml``. The modes are ``func`` and ``shift``.
@@ -128,12 +146,13 @@ headers packet after packet.
 The link queue holds ``LINK_QUEUE_DEPTH`` stores (source 4, sequence 7,
 address 32, mask 32 and data 256 bits, 331 in all). The requirements allow 2
 to 6 entries. We planned 4 and set the depth at the first synthesis. At
-depth 4 the partition synthesized to 11,390 cells, far below the planned
-26,000, and each entry adds about 990 cells, so the depth is 6, the largest
-allowed and the nearest to the plan. The workload still measures 1,167
-stores per 1,000 cycles at that depth. The configuration queue holds two requests. The
-decoder never waits, so a packet that finds its queue full is dropped and
-counted, as the interface page describes.
+depth 4 the partition synthesized to 11,390 cells, far below the
+requirements' estimate of 26,000, and each entry adds about 990 cells, so
+the depth is 6, the largest allowed and the nearest to that estimate. The
+workload still measures 1,167 stores per 1,000 cycles at that depth. The
+configuration queue holds two requests. The decoder never waits, so a
+packet that finds its queue full is dropped and counted, as the interface
+page describes.
 
 Top
 ~~~
@@ -534,25 +553,30 @@ For the plan's first guess of 26,000 cells at 0.12 um2, ``A`` is 3,100 um2,
 the core is 5,400 um2, and ``(H - 96)(H - 12) = 5,400`` gives ``H`` of about
 140 um, ``W`` of about 560 um and partitions of about 128 x 44 um. Flops
 with scan are about 0.36 um2, three times the logic average, so the real
-area must come from synthesis. These figures are to be corrected at the first
-synthesis, and the page Floorplan and clocking derives the outline the flow
-uses.
+area must come from synthesis. The first synthesis corrected these figures,
+and the page Floorplan and clocking derives the outline the flow uses.
 
-================================= ========================= ==================================
-quantity                          planned                   first synthesis (depth 6)
-================================= ========================= ==================================
-partition cells                   26,000 (52,000 limit)     13,365, of which 5,359 registers
-partition cell area               3,100 um2 (first guess)   2,353 um2, 2,743 um2 with scan flops
-partition core at 58%             5,400 um2 (first guess)   4,729 um2 (128.7 x 36.7 um)
-top cells                         18,000 (36,000 limit)     46,272 and 8 SRAMs
-strip                             about 140 x 560 um        139.1 x 556.4 um
-================================= ========================= ==================================
+================================= ======================== ================================== ============================
+quantity                          first guess              first synthesis (depth 6)          planned
+================================= ======================== ================================== ============================
+partition cells                   26,000                   13,365, of which 5,359 registers   13,400
+partition cell area               3,100 um2                2,353 um2, 2,743 um2 with scan
+                                                           flops
+partition core at 58%             5,400 um2                4,729 um2 (128.7 x 36.7 um)
+partition outline                 about 128 x 44 um        130.90 x 38.88 um with margins     4,940 to 5,240 um2
+top cells                         18,000                   46,272 and 8 SRAMs                 46,300
+strip                             about 140 x 560 um       139.1 x 556.4 um                   556.4 x 140.1 um,
+                                                                                              75,600 to 80,300 um2
+================================= ======================== ================================== ============================
 
-The planned sizes are corrected to these counts: about 13,400 cells for each
-partition and 46,000 for the top. The function listed in this page accounts
-for both, and nothing was added or left out to reach a size. The top's count
-is 1.29 times the sign-off limit's planned 36,000, within the 1.5 that
-synthesis may hold. The run records under runs/ give the figures.
+The function listed in this page accounts for both counts, and nothing was
+added or left out to reach a size. Layout adds clock trees, port buffers,
+repair and hold cells, and the routed layout of commit 9cd2ce7 holds 18,979
+cells in the partition and 99,209 in the top, taps and fill apart, or
+175,125 for the block. Hold cells are the
+largest addition, at 3,695 in each partition and 27,734 in the top. The run
+record Cells by class and hold cells by endpoint gives the breakdown at every
+stage.
 
 RTL freeze
 ----------

@@ -1,7 +1,8 @@
 # Cuphea-WCOB top level, with four hardened link partitions and eight SRAMs
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Ceiling at twice the planned 46,300 cells of the corrected specification
+cells = 92500
 
 [limits]
 ir_drop_pct = 2.25
@@ -63,3 +64,9 @@ input_ns = [0.0, 0.38]
 [[goal]]
 figure = "bench_stores_per_kcycle"
 min = 1150
+
+# Strip outline: four partition outlines, channels of 12 um at most and the SRAM row (556.4 x 140.1 um)
+[[goal]]
+figure = "die_area_um2"
+min = 75600
+max = 80300

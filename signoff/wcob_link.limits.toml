@@ -1,7 +1,8 @@
 # Link partition of Cuphea-WCOB, placed four times in the top
 kind = "block"
 kit = "asap7"
-cells = 52000
+# Ceiling at twice the planned 13,400 cells of the corrected specification
+cells = 27000
 
 [limits]
 ir_drop_pct = 0.75
@@ -30,3 +31,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.048]
+
+# Outline from 58% utilization of the synthesized cell area with scan flops (130.90 x 38.88 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4940
+max = 5240
