@@ -90,7 +90,7 @@ check-top: $(TOP)/3_place.odb
 	grep '^FAIL\|^ok' $(TOP)/check_floorplan.log
 
 # The checks must reject the bad inputs kept for them
-check-cases: $(LINK)/3_place.odb
+check-cases: $(LINK)/3_place.odb report-cells-case
 	mkdir -p build/flow_scratch
 	if LEVEL=wcob_link LAYOUT=tests/cases/floorplan_bad_link.def \
 		$(call layout_run,scripts/check_floorplan.tcl,build/flow_scratch/check_bad_link.log); then \

@@ -20,17 +20,19 @@ which is the first of ``final``, ``6_final``, ``6_eco``, ``5_eco``,
 one fails). ``LINK_LAYOUT`` and ``TOP_LAYOUT`` name another database or DEF,
 for example ``make -k reports LINK_LAYOUT=build/wcob_link/3_place.odb``.
 
-=============== ============================================== ===================================
-target          reports in ``build/reports/``                   read
-=============== ============================================== ===================================
-report-gray     ``gray_bus.rpt``                               partition, slow corner
-report-clock    ``clock_slow.rpt``, ``clock_fast.rpt``         partition alone, then the top flat
-report-flat     ``flat_timing_slow.rpt``,                      the top flat
-                ``flat_timing_fast.rpt``
-report-vt       ``vt_share_wcob_link.rpt``,                    each level's database
-                ``vt_share_wcob.rpt``
-report-cases    ``build/reports_scratch/case_*.rpt``           bad inputs, each of which must fail
-=============== ============================================== ===================================
+================= ============================================== ===================================
+target            reports in ``build/reports/``                  read
+================= ============================================== ===================================
+report-gray       ``gray_bus.rpt``                               partition, slow corner
+report-clock      ``clock_slow.rpt``, ``clock_fast.rpt``         partition alone, then the top flat
+report-flat       ``flat_timing_slow.rpt``,                      the top flat
+                  ``flat_timing_fast.rpt``
+report-vt         ``vt_share_wcob_link.rpt``,                    each level's database
+                  ``vt_share_wcob.rpt``
+report-cells      ``cells_<level>_<stage>.rpt``                  every stage database of both levels
+report-cases      ``build/reports_scratch/case_*.rpt``           bad inputs, each of which must fail
+report-cells-case ``build/reports_scratch/case_cells_*.rpt``     a bad input, which must fail
+================= ============================================== ===================================
 
 Every report begins with the layouts, netlists and parasitics it used, and
 ends with a verdict line. Lines judged against a limit start or end with
@@ -149,6 +151,32 @@ between the SRAM groups), not a channel, and is listed without a judgement.
 Channels are compared with the same 0.01 um tolerance as the floorplan check,
 because the macro edges sit on the placement grid.
 
+Cells by class
+--------------
+
+``scripts/cell_classes.tcl`` counts one level's database by class and
+splits its hold cells by the kind of endpoint they feed. A cell whose name
+is in the level's synthesized netlist is synthesized logic, a register or a
+clock gate, by its master, so resized cells and scan-swapped flops keep
+their class. Every other cell is classed by the name that the step which
+added it gives it: ``clkbuf_*`` and the top's trunk, SRAM and clock port
+buffers for the clock trees, ``input*`` and ``output*`` for the port
+buffers, ``hold*`` for hold cells, and the repair names such as
+``rebuffer*``, ``load_slew*`` and ``remap*``. Tap cells, fill and decap,
+SRAMs and partition instances are counted apart. An instance that matches
+no class, or more than one, fails the report, so a step that brings names
+of its own has to be added to the script first.
+
+Each hold cell is traced forward through hold cells, buffers and inverters
+to its endpoints. A chain into an SI pin (or a partition's ``scan_in`` pin
+at the top) is a scan-in link, and one into an SRAM pin an SRAM input. A
+chain into a register's D pin or a partition pin is a crossing when a
+register, SRAM or partition output in its fan-in hangs on another clock
+tree than the capture. Everything else is other. A clock pin's tree is
+named by the clock ports above the clock mux on which it hangs, and the
+top's partition trunks count as trees of their own. ``make report-cells``
+runs the script on every stage from ``3_place`` of both levels.
+
 Power grid
 ----------
 
@@ -198,3 +226,8 @@ and fails if any report passes. It also renames one first synchronizer
 stage in a copy of the partition netlist with
 ``tests/cases/gray_bus_renamed.sed`` and checks that the Gray-bus report
 fails to find that bit.
+
+``make report-cells-case``, which ``make check-cases`` and so CI run, reads
+``tests/cases/cells_unclassed.def`` with its own small netlist
+``tests/cases/cells_unclassed.v``. One buffer there has a name of no class,
+and the target fails if the cell report passes.

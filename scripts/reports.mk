@@ -3,9 +3,9 @@
 REPORT_SCRATCH := build/reports_scratch
 
 .PHONY: reports report-views-link report-views-top report-gray report-clock report-flat report-vt report-cases \
-	report-grid bump-sources
+	report-grid bump-sources report-cells report-cells-case
 
-reports: report-gray report-clock report-flat report-vt
+reports: report-gray report-clock report-flat report-vt report-cells
 
 # netlist and parasitics
 report-views-link:
@@ -45,6 +45,27 @@ report-vt:
 		rm -f build/reports/vt_share_$$level.rpt; \
 		LEVEL=$$level $(call report_run,scripts/vt_share.tcl,build/reports/vt_share_$$level.rpt,$(REPORT_SCRATCH)/vt_share_$$level.log); \
 	done; exit $$status
+
+# cells by class, and hold cells by kind of endpoint, at each stage from placement on
+CELL_STAGES := wcob_link/3_place wcob_link/4_cts wcob_link/5_route wcob_link/5_eco wcob_link/6_final \
+	wcob/3_place wcob/4_cts wcob/5_route wcob/6_repair wcob/6_eco wcob/final
+
+report-cells:
+	mkdir -p build/reports $(REPORT_SCRATCH)
+	status=0; for stage in $(CELL_STAGES); do \
+		name=cells_$${stage%%/*}_$${stage#*/}; rm -f build/reports/$$name.rpt; \
+		LEVEL=$${stage%%/*} LAYOUT=build/$$stage.odb REPORT=build/reports/$$name.rpt \
+			$(call report_run,scripts/cell_classes.tcl,build/reports/$$name.rpt,$(REPORT_SCRATCH)/$$name.log); \
+	done; exit $$status
+
+# A cell of no known class must fail the cell report. The case needs no layout, so CI runs it.
+report-cells-case:
+	mkdir -p $(REPORT_SCRATCH)
+	if LEVEL=wcob_link LAYOUT=tests/cases/cells_unclassed.def SYNTH=tests/cases/cells_unclassed.v \
+		REPORT=$(REPORT_SCRATCH)/case_cells_unclassed.rpt \
+		$(call layout_run,scripts/cell_classes.tcl,$(REPORT_SCRATCH)/case_cells_unclassed.log); then \
+		echo "scripts/cell_classes.tcl passed tests/cases/cells_unclassed.def"; exit 1; fi
+	grep -H 'FAIL spare_buffer0' $(REPORT_SCRATCH)/case_cells_unclassed.rpt
 
 # grid
 # The drop of the top's grid under the macros' current alone, from the layout

@@ -1,0 +1,137 @@
+Cells by class and hold cells by endpoint
+=========================================
+
+The requirements estimate Cuphea-WCOB at about 122,000 cells, with four
+link partitions of about 26,000 and a top of about 18,000. This record
+counts what the layout of commit 9cd2ce7 holds at each stage, before the
+hold rework. The counts come from ``scripts/cell_classes.tcl``, run on the
+stage databases of both levels with the commands of ``make report-cells``
+(which ``make reports`` now includes). A cell counts as synthesized when
+its name is in the level's synthesized netlist, so a resized cell and a flop
+that the scan swap replaced keep their class. Every other class comes
+from the names that the tree, repair and port steps give. An instance of no
+class, or of two, fails the report. The cell totals leave out tap cells,
+filler and decap, the SRAMs and the partition instances.
+
+Cells by class
+--------------
+
+Partition ``wcob_link``. The ECO stage ran no repair, because every end
+already had its 5 ps of setup and 6 ps of hold, so ``5_eco`` holds the same
+cells as ``5_route``.
+
+=========================== ======== ======== ========= ========
+class                       3_place  4_cts    5_route   6_final
+=========================== ======== ======== ========= ========
+synthesized logic           7,931    7,909    7,909     7,909
+synthesized registers       5,359    5,359    5,359     5,359
+clock gates                 46       46       46        46
+clock tree buffers          0        603      603       603
+port buffers                0        674      674       674
+design and timing repair    747      693      693       693
+hold cells                  0        3,049    3,695     3,695
+lockup latches              0        0        0         0
+cells                       14,083   18,333   18,979    18,979
+tap cells                   617      617      617       617
+filler and decap            0        0        0         52,595
+=========================== ======== ======== ========= ========
+
+Top ``wcob``, with 8 SRAMs and 4 partition instances at every stage. The
+final database holds the cells of ``6_eco``.
+
+=========================== ======== ======== ========= ========= ========
+class                       3_place  4_cts    5_route   6_repair  final
+=========================== ======== ======== ========= ========= ========
+synthesized logic           30,871   30,793   30,785    30,785    30,785
+synthesized registers       15,003   15,003   15,003    15,003    15,003
+clock gates                 44       44       44        44        44
+clock tree buffers          0        937      937       941       941
+port buffers                0        1,798    1,798     1,798     1,798
+design and timing repair    27,728   22,892   22,898    22,898    22,904
+hold cells                  0        15,732   18,863    22,740    27,734
+lockup latches              0        0        0         0         0
+cells                       73,646   87,199   90,328    94,209    99,209
+tap cells                   7,103    7,103    7,103     7,103     7,103
+filler and decap            0        0        155,596   155,550   154,204
+=========================== ======== ======== ========= ========= ========
+
+The top's 941 clock tree buffers are the tree builder's 887 (``clkbuf_*``)
+with 14 delay buffers above its root, the 15 buffers of the two partition
+trunks (with the scan_clk feed and 6 delay buffers), 8 SRAM clock buffers
+and 17 clock port buffers. The top's repair class holds the test_mode
+buffer tree of the second ECO round (6 cells) and a copied tie cell, and the
+partition's holds 7 copied tie cells.
+
+Hold cells by kind of endpoint
+------------------------------
+
+Each hold cell is traced forward through other hold cells, buffers and
+inverters to the pins it feeds. A chain that ends on an SI pin (or, at the
+top, a partition's ``scan_in`` pin) is a scan-in link, and one that ends on
+an SRAM pin is an SRAM input. A chain into a register's D pin or another
+partition pin is a crossing when a register, SRAM or partition output in its
+fan-in hangs on another clock tree than the capturing one. The top's trunk
+to the partitions' ``core_clk`` pins counts as a tree of its own, although
+it starts at the same clock mux as the register tree. A cell that feeds
+endpoints of several kinds counts under the first kind in the table.
+
+========================== ======= ======= ========= ======= ========= ========= =======
+kind                       link    link    link      top     top       top       top
+                           4_cts   5_route 6_final   4_cts   5_route   6_repair  final
+========================== ======= ======= ========= ======= ========= ========= =======
+scan-in link               2,786   3,404   3,404     14,694  14,799    18,200    20,471
+SRAM input                 0       0       0         13      13        40        50
+crossing between trees     259     287     287       446     3,465     3,746     6,026
+other                      4       4       4         579     586       754       1,187
+hold cells                 3,049   3,695   3,695     15,732  18,863    22,740    27,734
+========================== ======= ======= ========= ======= ========= ========= =======
+
+In the partition every crossing is between a lane tree and the core tree,
+nearly all from a lane into the core. At the top nearly every crossing runs
+from a partition output into a top register, as in the final report::
+
+  crossing between trees           6026
+      core_clk trunk to core_clk tree                      6017
+      core_clk tree to core_clk trunk                         9
+  other                            1187
+      launched on the same tree                            1105
+      logic input                                            80
+      output port                                             2
+
+The top's routing stage asks only for setup repair, but its log records
+3,131 hold cells inserted by that repair, and the crossings grow by 3,019 in
+the same stage.
+
+Block total
+-----------
+
+=========================== ============ ============== ========= ==========
+cells                       partition    4 partitions   top       block
+=========================== ============ ============== ========= ==========
+synthesized                 13,314       53,256         45,832    99,088
+clock tree, ports, repair   1,970        7,880          25,643    33,523
+hold cells                  3,695        14,780         27,734    42,514
+in the final layout         18,979       75,916         99,209    175,125
+requirements' estimate      26,000       104,000        18,000    122,000
+=========================== ============ ============== ========= ==========
+
+The block holds 175,125 cells, 1.44 times the requirements' figure. The
+synthesized cells alone (99,088) are below it, and hold cells make up
+24% of the block. Of the block's 42,514 hold cells, 34,087 are scan-in
+links, 7,174 are crossings, 50 feed SRAMs and 1,203 are other.
+
+Not checked
+-----------
+
+The kind of a hold cell comes from the netlist, not from the timer's worst
+hold path, so a chain whose fan-in holds registers on two trees is a
+crossing even when the path that needed it stays on one tree. Chains are
+not traced through logic, and the 80 top cells and 1 partition cell that end
+on a logic input are counted as other. The launch tree of every partition
+output is taken at the partition's ``core_clk`` pin. At the top, 708 hold
+cells reach endpoints of more than one kind, and 3 in the partition. The
+partition instances count nothing at the top, because the partition is
+counted at its own level. Over two runs on the shared machine the report
+took 0.7 to 1.6 s on the final partition and 2.8 to 5.6 s on the final top,
+and the commands of ``make report-cells`` read all eleven databases in 18 to
+38 s.
