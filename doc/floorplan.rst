@@ -274,14 +274,28 @@ chains   flops
 8 to 39  the partitions' chains 0 to 7, brought out unchanged
 ======== ============================================================
 
-So no chain crosses between clock trees and no lockup latches are needed. A
-chain runs north through the west half of its group and back south through
-the east half, so it starts and ends near the scan pins on the south edge.
-It never ends on the first stage of a synchronizer. The placement stage
-writes the chains in order to ``3_place.chains`` beside the database, one
-line a chain with its number and then its flops from ``scan_in`` to
-``scan_out``, and the top's list names the partitions' flops under
-``u_link<L>/``. The scan shift check reads that list.
+So no chain crosses between clock trees and no lockup latches are needed.
+The placement stage writes the chains in order to ``3_place.chains`` beside
+the database, one line a chain with its number and then its flops from
+``scan_in`` to ``scan_out``, and the top's list names the partitions' flops
+under ``u_link<L>/``.
+
+Stitched by position alone, neighbouring flops often hang on different leaf
+buffers, whose arrivals differ by up to 30 ps, and most links then missed
+hold at the fast corner. Once the clock tree stands, the tree stage stitches
+every chain again by leaf (``flow/scan.tcl``). The flops of a chain are
+grouped by the leaf buffer that clocks them, the leaves are visited from
+the latest clock arrival at the fast corner to the earliest, and the flops
+of one leaf are visited by position. A link then launches on a clock that
+is later than or equal to the one it captures on, and only links inside one
+leaf depend on the few picoseconds of that leaf's own wires. The lane
+chains keep their flops. The core-side chains of the partition and the
+top's own chains are cut again west to east at leaf borders, so their
+lengths differ by a few percent, and each keeps its ``scan_in`` and
+``scan_out`` pins and port buffers. No chain ends on the first stage of a
+synchronizer. The new order goes to ``4_cts.chains``, and the top's list
+takes the partitions' chains from the partition's ``4_cts.chains``. The
+scan shift check traces the chains from the netlist.
 
 Checks
 ------

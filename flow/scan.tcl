@@ -155,3 +155,159 @@ proc scan_flops_by_clock {} {
     }
     return $groups
 }
+
+# chains again on the built tree
+# At placement the chains follow position only, so neighbouring flops often
+# hang on leaves up to 30 ps apart and most links need hold delay. Once the
+# tree stands, each chain visits its leaves from the latest-clocked to the
+# earliest and the flops of one leaf by position, so that a link only ever
+# captures on an earlier or equal clock than it launches on.
+
+# Flops of each chain, from a list written by write_chains
+proc read_chains {file {only {}}} {
+    set block [ord::get_db_block]
+    set chains {}
+    foreach line [split [string trim [read [set channel [open $file]]]][close $channel] "\n"] {
+        if {[llength $only] && [lindex $line 0] ni $only} continue
+        set insts {}
+        foreach name [lrange $line 1 end] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "scan: chain [lindex $line 0] names $name, which is not in the layout" }
+            lappend insts $inst
+        }
+        dict set chains [lindex $line 0] $insts
+    }
+    return $chains
+}
+
+proc clock_leaf {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "scan: [$inst getName] has no clock driver"
+}
+
+proc pin_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "scan: no clock arrival at $pin in scene $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Flops grouped by leaf, leaves in order of their x position
+proc leaf_groups {insts} {
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [clock_leaf $inst] $inst
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+        set x [tcl::mathop::+ {*}[lmap inst $members { lindex [$inst getLocation] 0 }]]
+        lappend keyed [list [expr {$x / [llength $members]}] $leaf $members]
+    }
+    return [lmap item [lsort -real -index 0 $keyed] { lrange $item 1 2 }]
+}
+
+# Leaf groups cut west to east into chains of nearly equal length
+proc cut_groups {groups count} {
+    set total [tcl::mathop::+ {*}[lmap group $groups { llength [lindex $group 1] }]]
+    set cuts {}
+    set current {}
+    set filled 0
+    foreach group $groups {
+        set size [llength [lindex $group 1]]
+        set target [expr {double($total) * ([llength $cuts] + 1) / $count}]
+        if {[llength $current] && [llength $cuts] < $count - 1
+            && abs($filled + $size - $target) > abs($filled - $target)} {
+            lappend cuts $current
+            set current {}
+        }
+        lappend current $group
+        incr filled $size
+    }
+    lappend cuts $current
+    return $cuts
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return "[escape_name [$inst getName]]/[[$iterm getMTerm] getName]" }
+    }
+}
+
+# One chain's flops: leaves latest first, each leaf's flops by position
+proc leaf_order {groups scene} {
+    set keyed {}
+    foreach group $groups {
+        lassign $group leaf members
+        lappend keyed [list [pin_arrival [output_pin $leaf] $scene] $members]
+    }
+    set order {}
+    foreach item [lsort -real -decreasing -index 0 $keyed] {
+        set order [concat $order [scan_order [lindex $item 1] 1.0]]
+    }
+    return $order
+}
+
+# The net that feeds a chain and the pin that takes its end, read before
+# any chain changes. Repair may have put buffers between the last flop and
+# the chain's output buffer.
+proc chain_ends {chain old} {
+    set block [ord::get_db_block]
+    set input [[[lindex $old 0] findITerm SI] getNet]
+    set last [lindex $old end]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set tap ""
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq $last} break
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "scan: the end of chain $chain does not lead back to [$last getName]"
+        }
+        set tap [$driver findITerm A]
+        set net [$tap getNet]
+    }
+    if {$tap eq ""} { error "scan: the end of chain $chain has no output buffer" }
+    return [list $input $tap]
+}
+
+# Stitch a chain again between the nets that fed and took it
+proc restitch_chain {chain ends new} {
+    lassign $ends input tap
+    set previous $input
+    foreach inst $new {
+        [$inst findITerm SI] connect $previous
+        set previous [scan_output_net $inst]
+    }
+    $tap connect $previous
+    puts "scan: chain $chain stitched again with [llength $new] flops"
+    return [concat $chain [lmap inst $new { string map {\\ {}} [$inst getName] }]]
+}
+
+# Nets that lost their last load to the new chains, with the buffers that
+# only they fed
+proc remove_unread_scan_nets {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[catch {$net getName}] || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads} continue
+        odb::dbNet_destroy $net
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend nets [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+    }
+    puts "scan: $removed buffers on the old chains removed"
+}

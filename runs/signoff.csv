@@ -16,16 +16,16 @@ wcob,timed_endpoints,66484
 wcob,wire_length_um,1.24646e+06
 wcob_link,bench_max_store_stay_cycles,932
 wcob_link,bench_stores_per_kcycle,1167
-wcob_link,cell_area_um2,3257.49
+wcob_link,cell_area_um2,3012.43
 wcob_link,core_area_um2,4727.19
 wcob_link,die_area_um2,5089.24
 wcob_link,excepted_endpoints,632
 wcob_link,exceptions,14
-wcob_link,hold_slack_ns,0.006116
+wcob_link,hold_slack_ns,0.006853
 wcob_link,max_delays_ns,0.6
 wcob_link,period_ns,0.941
-wcob_link,power_mw,5.82715
-wcob_link,setup_slack_ns,0.065898
+wcob_link,power_mw,5.72392
+wcob_link,setup_slack_ns,0.076547
 wcob_link,synth_cells,13365
 wcob_link,timed_endpoints,22314
-wcob_link,wire_length_um,93478.1
+wcob_link,wire_length_um,99091.5

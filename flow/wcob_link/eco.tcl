@@ -13,12 +13,12 @@ read_scenes_again
 report_scenes 5_eco_before
 
 # repair
-# The round runs only where an end misses 5 ps of setup or 6 ps of hold, so a
-# clean route passes through unchanged.
-if {[worst_scene_slack max] < 5 || [worst_scene_slack min] < 6} {
+# The round runs only where an end misses 5 ps of setup or the hold margin,
+# so a clean route passes through unchanged.
+if {[worst_scene_slack max] < 5 || [worst_scene_slack min] < $hold_margin} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 5 -skip_size_down
-    repair_timing -hold -hold_margin 6
+    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/5_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1

@@ -18,7 +18,7 @@ report_scenes 5_1_grt
 # repair on global routes
 repair_design_all
 repair_timing -setup -setup_margin 10 -skip_size_down
-repair_timing -hold -hold_margin 6
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results/5_route.congestion.rpt
@@ -31,10 +31,8 @@ check_antennas -report_file $results/5_route.antenna.rpt
 
 # repair on extracted wires
 # Port budgets are read again on the extracted tree, as sign-off reads them.
-# The hold margin stays at 6 ps, so that hold still holds when the top times
-# the partition flat.
 extract_to_spef $results/5_route.spef
 read_scenes_again
-repair_routed 5 6
+repair_routed 5 $hold_margin
 
 save_stage 5_route

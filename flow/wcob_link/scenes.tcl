@@ -1,5 +1,19 @@
 # Link partition timing scenes: both modes at the slow and fast corners
 
+# Hold margin of every repair
+# On the routed partition of commit 9cd2ce7, sign-off's parasitics read hold
+# at most 3.8 ps worse than the flow's own extraction at any endpoint (the
+# median was 0.5 ps), so each repair pads hold to 4 ps.
+set hold_margin 4
+
+# Hold repair alone may use the kit's hold cells, which the xp pattern of
+# the other stages bars, so that no port or slew buffer comes out as one
+proc repair_hold {margin} {
+    unset_dont_use {HB*_ASAP7*}
+    repair_timing -hold -hold_margin $margin
+    set_dont_use {HB*_ASAP7*}
+}
+
 # Plain forms of the tree and routed repair steps, unless the tool's hooks bring their own
 if {[info commands build_clock_trees] eq ""} {
     proc build_clock_trees {args} {

@@ -14,51 +14,94 @@ Before the trees are built every signal port gets a buffer (277 inputs and
 logic, and the last flop of a chain drives its ``scan_out`` pin and logic
 alike.
 
-Latency at the registers
-------------------------
+Clock roots
+-----------
+
+The core tree of the layout of commit 9cd2ce7 reached its registers at 220
+to 273 ps (SS), where the plan assumed about 150 ps. Its clock path showed
+where the time went: the tree builder gave the ``core_clk`` pin a BUFx12 and
+a BUFx6f of its own (about 53 ps), because placement had put the clock mux
+(an OA222) tens of microns from the pin, and the mux then fed a BUFx12
+root, a level to the clock gates, the gate and a leaf level. The mux and
+the gate levels are in the RTL, so the pin's own buffers were the part to
+take out.
+
+The tree stage now puts one BUFx6f beside each functional clock pin and the
+mux right next to it, and keeps the pin nets out of the tree builder. A
+second attempt, the tree with BUFx16f, BUFx12 and BUFx8 only, took 10 ps
+more off the latest register but brought the earliest 90 ps forward and
+doubled the hold cells at the tree stage, so it was not kept.
 
 Figures from ``6_final.tree.txt`` on the routed, extracted partition. The
 spread includes the 5% derates on both sides, so the skew without them is
-much smaller (sign-off reads 16 ps).
+much smaller.
 
-========== =============== =============== =====================
-clock      SS latency (ps) FF latency (ps) target
-========== =============== =============== =====================
-core_clk   220 to 273      127 to 159      about 150 ps
-rx_clk0    211 to 263      122 to 155      350 ps, 80 ps skew
-rx_clk1    203 to 250      119 to 146      350 ps, 80 ps skew
-rx_clk2    191 to 240      112 to 143      350 ps, 80 ps skew
-rx_clk3    199 to 247      117 to 147      350 ps, 80 ps skew
-scan_clk   234 to 297      136 to 176      none
-========== =============== =============== =====================
+========== ========================= ========================= =====================
+clock      SS latency (ps)           FF latency (ps)           target
+           9cd2ce7 / now             9cd2ce7 / now
+========== ========================= ========================= =====================
+core_clk   220 to 273 / 186 to 234   127 to 159 / 108 to 139   about 150 ps
+rx_clk0    211 to 263 / 163 to 205   122 to 155 / 95 to 120    350 ps, 80 ps skew
+rx_clk1    203 to 250 / 178 to 222   119 to 146 / 104 to 130   350 ps, 80 ps skew
+rx_clk2    191 to 240 / 172 to 222   112 to 143 / 101 to 133   350 ps, 80 ps skew
+rx_clk3    199 to 247 / 169 to 210   117 to 147 / 99 to 125    350 ps, 80 ps skew
+scan_clk   234 to 297 / 252 to 316   136 to 176 / 146 to 187   none
+========== ========================= ========================= =====================
 
-The rx trees meet their targets. The core tree does not reach the 150 ps
-that the plan names for it: its mean arrival at SS is 244 ps. The path from
-the pin is two buffers to the clock mux (about 50 ps), the mux itself (an
-OA222, 45 ps), two levels to the clock gates, the gate and a leaf level
-under it. The gated branches of the store queue drive 331 flops each, so
-they need a leaf level that the ungated flops are balanced to. Copying the
-clock gates took only 15 ps off and was not kept, and a larger cluster size
-or a longer buffer distance changed nothing. The top must budget 244 ps
-(SS) and 142 ps (FF) for the partition's core tree, which the timing views
-carry as the clock tree path of ``core_clk``.
+The core tree is 36 ps shorter at SS and 19 ps at FF, but it still does not
+reach the plan's 150 ps, because the mux, a level to the 46 clock gates,
+the gate and a leaf level below it stay. The gated branches of the store
+queue drive 331 flops each and need that leaf level, and the ungated flops
+are balanced to it. ``scan_clk`` comes about 18 ps later than before,
+because the muxes now stand at the functional pins. The top balances its
+trunk to whatever latency the partition's timing views give.
 
 Hold
 ----
 
-The scan chains need most of the hold cells. Each chain link is a QN to SI
-connection of a few microns, and adjacent flops on different leaf buffers
-differ by up to 30 ps. In shift mode the read pointers and status bits also
-cross from the core tree to a lane tree, where the trees differ by about
-40 ps. Repair pads every end to 6 ps, the margin kept for flat timing at the
-top.
+The scan chains needed most of the hold cells. Stitched by position after
+the first global placement, a link often ran between flops on different
+leaf buffers up to 30 ps apart. The tree stage now stitches the chains
+again by leaf, from the latest leaf to the earliest (see the page
+Floorplan and clocking, section Scan), so that a link never captures on a
+later clock than it launches on. The lane chains keep their 605 flops each,
+and the four core-side chains hold 748, 701, 739 and 743 flops.
 
-Cells are counted without the 617 tap cells.
+On the tree stage's estimates, before repair, the new order left 6 scan
+links under 5 ps of hold in shift mode, against 1,129 with the old one (and
+no link under 0 ps either way). Most of the old padding was margin: each
+repair aimed for 6 ps, set for flat timing at the top. On the routed
+partition of 9cd2ce7 sign-off's parasitics read hold at most 3.8 ps worse
+than the flow's own extraction at any end (median 0.5 ps, first percentile
+1.7 ps), and the flat read at the top was 0.6 ps worse than the partition's
+own. Every repair now aims for 4 ps. Hold repair alone may use the kit's
+hold cells (HB1xp67 to HB4xp67), which the xp pattern of the dont-use list
+barred.
 
-======================= ======= ========== ==========
-stage                   cells   hold cells utilization
-======================= ======= ========== ==========
-placed                  14,083  0          59.7 %
-tree, repaired          18,333  3,049      68.2 %
-routed, repaired        18,979  3,695      69.3 %
-======================= ======= ========== ==========
+Hold cells by kind of endpoint, from ``scripts/cell_classes.tcl`` (the run
+record Cells by class and hold cells by endpoint):
+
+========================== ========== ==========
+kind                       9cd2ce7    now
+========================== ========== ==========
+scan-in links              3,404      83
+crossings between trees    287        313
+other                      4          6
+all hold cells             3,695      402
+========================== ========== ==========
+
+The crossings are shift-mode paths from a lane tree into the core tree,
+which the lane muxes now reach about 20 ps earlier than the core mux.
+
+Cells, taps and fill apart, and utilization:
+
+======================= ================ ================
+stage                   9cd2ce7          now
+======================= ================ ================
+placed                  14,083, 59.7 %   14,083, 59.7 %
+tree, repaired          18,333, 68.2 %   15,385, 64.0 %
+routed, final           18,979, 69.3 %   15,695, 64.0 %
+======================= ================ ================
+
+Setup at SS on the flow's extraction went from +56.1 to +72.4 ps, and hold
+at FF is +7.4 ps in both modes.
