@@ -151,14 +151,19 @@ signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-scan-cases latency
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks on the final layouts. It runs outside CI, takes
-# about an hour, and goes on past a failing step so that every miss shows.
+# the project's own checks on the final layouts. It runs outside CI and goes
+# on past a failing step so that every miss shows. The top's layout needs
+# only the partition's views, so the partition's sign-off runs beside it.
+# The layout repeats exactly only at a fixed thread count, so every stage
+# runs with eight.
 .PHONY: signoff
 signoff:
-	status=0; \
-	$(MAKE) layout-link || status=1; \
-	signoff run signoff/wcob_link.toml || status=1; \
-	$(MAKE) gds-top || status=1; \
+	status=0; mkdir -p build/logs; \
+	$(MAKE) layout-link THREADS=8 || status=1; \
+	signoff run signoff/wcob_link.toml > build/logs/signoff_wcob_link.log 2>&1 & link=$$!; \
+	$(MAKE) gds-top THREADS=8 || status=1; \
+	wait $$link || status=1; \
+	cat build/logs/signoff_wcob_link.log; \
 	signoff run signoff/wcob.toml || status=1; \
 	$(MAKE) -k reports || status=1; \
 	scripts/scan_shift_check.sh wcob_link $(LINK)/6_final.v || status=1; \
