@@ -28,7 +28,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {fakeram7_256x256 faker
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram7_256x256 fakeram_256x64}]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with no_port_driver set, because the
+# GPU drives these pins with its own cells and a driver here would count in
+# every arc of the model.
+if {![info exists no_port_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # lanes

@@ -23,7 +23,7 @@ for example ``make -k reports LINK_LAYOUT=build/wcob_link/3_place.odb``.
 ================= ============================================== ===================================
 target            reports in ``build/reports/``                  read
 ================= ============================================== ===================================
-report-gray       ``gray_bus.rpt``                               partition, slow corner
+report-gray       ``gray_bus.rpt``                               the top flat, slow corner
 report-clock      ``clock_slow.rpt``, ``clock_fast.rpt``         partition alone, then the top flat
 report-flat       ``flat_timing_slow.rpt``,                      the top flat
                   ``flat_timing_fast.rpt``
@@ -32,6 +32,7 @@ report-vt         ``vt_share_wcob_link.rpt``,                    each level's da
 report-cells      ``cells_<level>_<stage>.rpt``                  every stage database of both levels
 report-cases      ``build/reports_scratch/case_*.rpt``           bad inputs, each of which must fail
 report-cells-case ``build/reports_scratch/case_cells_*.rpt``     a bad input, which must fail
+latency           ``latency.rpt``                                the partition's RTL, simulated
 ================= ============================================== ===================================
 
 Every report begins with the layouts, netlists and parasitics it used, and
@@ -66,22 +67,31 @@ Gray buses
 
 Each lane of the partition has two 4-bit Gray buses: ``write_gray`` into
 ``u_write_gray_sync`` (``rx_clk<N>`` to ``core_clk``) and ``read_gray`` into
-``u_read_gray_sync`` (``core_clk`` to ``rx_clk<N>``). That is 8 buses in the
-partition. The top places the same abstract four times, so the partition's
-8 buses stand for all 32 of the block, and the report is made once on the
-partition.
+``u_read_gray_sync`` (``core_clk`` to ``rx_clk<N>``). That is 8 buses in a
+partition and 32 in the block. The report reads the top flat, as the clock
+report does, with the partition's netlist and parasitics under each of
+``u_link0`` to ``u_link3``, and measures every bus in its own copy. A bus is
+named by its instance, for example ``u_link2/u_lane3.read_gray``, and its
+clocks are that copy's, ``l2_rx_clk3`` and ``core_clk``. The data delays
+are the same in the four copies, because they share one netlist and one set
+of parasitics, but the clock arrivals come from the top's trees and differ.
 
 The script finds the first-stage flops of each synchronizer and the launch
 flop of each bit by name, and fails for any bit where it does not find
-exactly one of each. For every bit it measures the data delay from the
-launch flop's clock pin to the D pin of the first stage at the slow corner
-with the late derate (clock-to-Q, wires and cells, no clock latency). The
+exactly one of each, or whose path runs between other clocks than the
+bus's. For every bit it measures the data delay from the launch flop's
+clock pin to the D pin of the first stage at the slow corner with the late
+derate (clock-to-Q, wires and cells, no clock latency). The
 bit's arrival adds the launch clock arrival and subtracts the capture clock
 arrival at its first stage, and the spread of a bus is the largest arrival
-of its four bits less the smallest. For example, with bit 0 of
-``u_lane0.write_gray`` launched at 260.9 ps, a data delay of 129.6 ps and its
-first stage clocked at 268.4 ps, the bit arrives 122.0 ps after its capture
-edge.
+of its four bits less the smallest. The report ends with the
+count of buses measured, which must be 32.
+
+For example, on the final layouts (top of commit 9cd2ce7, partition of
+commit 28d2ff0), bit 0 of ``u_link0/u_lane0.write_gray`` is launched at
+302.3 ps, has a data delay of 129.6 ps, and its first stage is clocked at
+585.1 ps, so the bit arrives 153.2 ps before its capture edge. The worst bit
+there is 141.9 ps and the worst spread 24.5 ps (``u_link2/u_lane3.read_gray``).
 
 Clock trees
 -----------
@@ -128,6 +138,22 @@ For each partition the five worst paths through its ``store_*``,
 ``config_*`` and ``status_*`` pins are listed in each direction (``out``
 from the partition into the top, ``in`` from the top into it). These are
 listed, not judged, because they also appear in the clock's totals.
+
+Lane-to-core latency
+--------------------
+
+``make latency`` runs ``scripts/latency_report.sh``, which simulates the
+partition's RTL in ``wcob_latency_tb`` and writes ``latency.rpt``. The bench
+and its measurement are described in the Cuphea-WCOB verification page,
+section Lane-to-core latency. The report's head names the commit of the
+checkout (and says so when it has uncommitted changes), the run folder and
+time, the lane cases and the core clock phases swept. Each row is one run,
+with its core phase, the phase of each of the four lane clocks and the
+number of words that each lane is held late, as the bench applied them, then
+the flits measured and the shortest and longest latency against the limit.
+For example, a row of the case ``late3`` reads lane phases
+``0.000,0.530,1.060,1.590`` and words late ``0,0,0,1``: lane 3 is held one
+word behind the others.
 
 Threshold voltages, utilization and channels
 --------------------------------------------
@@ -195,6 +221,36 @@ to ``build/wcob/power_sources.toml``, which is the ``[power.sources]`` table
 of the top's sign-off configuration. It has to be copied there by hand
 after a change to the grid.
 
+Hand-off
+--------
+
+``make handoff`` writes the views of the top from its final database (one
+layout tool session per corner for the timing models, as for the
+partition), runs the Gray-bus, clock and latency reports, and copies the
+views of both levels and those reports into ``build/handoff/``. Its
+``manifest.txt`` lists every file with its view, level, corner or mode,
+size and the database it came from, under the commit of the checkout. The
+list itself is ``flow/handoff.views``. Collection fails when a view is
+missing, older than its database, or a report does not name the layouts it
+is listed with.
+
+``scripts/check_handoff.tcl`` then reads the top's abstract and its three
+timing models back into a fresh layout tool session, with the routed DEF
+and ``constraints/wcob.func.sdc``, and writes ``build/handoff/check_wcob.rpt``.
+The abstract must have the DEF's outline and every DEF pin with the same
+direction, use, layers and shapes, supply pins with the DEF's M9 shapes and
+the grid's M8 straps, and blockages over the whole outline on M1 to M7 and
+nowhere above. Each model must hold every signal pin of the DEF, a clock
+pin for each clock of the constraints, setup and hold arcs from that clock
+for each input that has a delay on it, and a clock-to-output arc for each
+output that has one. Ports without a delay (clocks, resets bounded by
+``set_max_delay`` alone, and the mode pins) are listed but not judged. The
+latest clock-to-output must fall from slow to typical to fast, which it does
+not when several corners are loaded into the session that writes a model.
+``make handoff-cases`` takes ``home1_ready`` out of a copy of the abstract
+with ``tests/cases/handoff_lef_missing_pin.sed``, and fails if the check
+passes it.
+
 Limits
 ------
 
@@ -225,7 +281,9 @@ Failing cases
 and fails if any report passes. It also renames one first synchronizer
 stage in a copy of the partition netlist with
 ``tests/cases/gray_bus_renamed.sed`` and checks that the Gray-bus report
-fails to find that bit.
+fails to find that bit. The flat read places the renamed netlist in all
+four partitions, so the bit is missing from each copy and 28 of 32 buses
+are measured.
 
 ``make report-cells-case``, which ``make check-cases`` and so CI run, reads
 ``tests/cases/cells_unclassed.def`` with its own small netlist

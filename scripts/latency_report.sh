@@ -22,9 +22,11 @@ tb/wcob_latency_tb.sv
 EOF
 
 # lane phases and skew cases, each against four core clock phases
+skews="late3 late0 late2 none"
+phases="0.000 0.040 0.080 0.120"
 status=0
-for skew in late3 late0 late2 none; do
-  for phase in 0.000 0.040 0.080 0.120; do
+for skew in $skews; do
+  for phase in $phases; do
     log="$work/$skew-$phase.log"
     if ! "$simulate" "$work/files.f" wcob_latency_tb +skew=$skew +core_phase_ns=$phase > "$log" 2>&1; then
       echo "latency: simulator failed for skew $skew, core phase $phase ns (see $log)" >&2
@@ -41,10 +43,22 @@ for skew in late3 late0 late2 none; do
 done
 
 # table of the runs and the worst case
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo "unknown, not a git checkout")
+if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+  commit="$commit, with uncommitted changes"
+fi
 {
-  echo "Lane-to-core latency, last lane word captured to deskewed flit register loaded"
+  echo "Lane-to-core latency of wcob_link, last lane word captured to deskewed flit register loaded"
+  echo "source:  RTL of rtl/ in tb/wcob_latency_tb.sv, through $simulate"
+  echo "commit:  $commit"
+  echo "run:     $(ls "$work"/*.log | wc -l) simulations in $work/, $(date -u '+%Y-%m-%d %H:%M UTC')"
+  echo "swept:   lane cases $skews, each at core clock phases $phases ns"
   echo
-  printf '%-6s %-10s %7s %9s %9s %9s  %s\n' skew core_ns flits min_ns max_ns limit_ns result
+  echo "Each lane case sets the phase of every lane clock and holds some lanes a few"
+  echo "words late. The core clock starts at the core phase, and the two clocks then"
+  echo "drift through all relative phases in every run."
+  echo
+  printf '%-6s %-8s %-23s %-10s %6s %8s %8s %8s  %s\n' case core_ns lane_phases_ns late_words flits min_ns max_ns limit_ns result
   for log in "$work"/*.log; do
     line=$(grep '^LATENCY ' "$log" || true)
     if [ -z "$line" ]; then
@@ -54,7 +68,8 @@ done
     echo "$line" | tr ' ' '\n' | grep '=' > "$work/fields"
     value() { grep "^$1=" "$work/fields" | cut -d= -f2; }
     result=$(grep -v '^- ' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -n 1 | cut -d' ' -f2 | tr -d ':')
-    printf '%-6s %-10s %7s %9s %9s %9s  %s\n' "$(value skew)" "$(value core_phase_ns)" "$(value flits)" \
+    printf '%-6s %-8s %-23s %-10s %6s %8s %8s %8s  %s\n' "$(value skew)" "$(value core_phase_ns)" \
+      "$(value lane_phase_ns)" "$(value lane_delay_words)" "$(value flits)" \
       "$(value min_ns)" "$(value max_ns)" "$(value limit_ns)" "${result:-missing}"
   done
   echo

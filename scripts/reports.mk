@@ -23,7 +23,7 @@ report_run = $(call layout_run,$(1),$(3)) || status=1; \
 	grep -q '^verdict' $(2) || { echo "verdict: FAIL, the run stopped early (see $(3))" >> $(2); status=1; }; \
 	grep -H 'FAIL\|^verdict' $(2)
 
-report-gray: report-views-link
+report-gray: report-views-link report-views-top
 	rm -f build/reports/gray_bus.rpt
 	status=0; $(call report_run,scripts/gray_bus_report.tcl,build/reports/gray_bus.rpt,$(REPORT_SCRATCH)/gray_bus.log); \
 	exit $$status

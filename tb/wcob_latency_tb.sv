@@ -249,8 +249,10 @@ module wcob_latency_tb;
 
     repeat (3000) @(posedge core_clk);
 
-    $display("LATENCY skew=%s core_phase_ns=%.3f flits=%0d unmatched=%0d min_ns=%.3f max_ns=%.3f limit_ns=%.3f worst_flit=%0d",
-             skew_case, core_phase_ns, measured, unmatched, best_ns, worst_ns, limit_ns, worst_index);
+    $display("LATENCY skew=%s core_phase_ns=%.3f lane_phase_ns=%.3f,%.3f,%.3f,%.3f lane_delay_words=%0d,%0d,%0d,%0d flits=%0d unmatched=%0d min_ns=%.3f max_ns=%.3f limit_ns=%.3f worst_flit=%0d",
+             skew_case, core_phase_ns, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3],
+             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3],
+             measured, unmatched, best_ns, worst_ns, limit_ns, worst_index);
     if (measured < 1000)
       $display("BENCH FAIL: only %0d flits measured", measured);
     else if (unmatched > 0)

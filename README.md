@@ -86,6 +86,7 @@ targets:
 | `make model` | the two Murphi protocol models (needs `apt-get install rumur`), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's reports |
+| `make handoff` | the views of both levels from their final layouts, with the Gray-bus, clock and latency reports and a manifest, in `build/handoff/`, and a read-back check of the top's abstract and timing models |
 
 The project needs the sign-off command `signoff` (version 1.6d) and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
