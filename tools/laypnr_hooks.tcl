@@ -12,11 +12,21 @@ proc build_clock_trees {args} {
     clock_tree_synthesis {*}$args -max_skew 25
 }
 
+# Hold repair also pads ends that meet the margin narrowly (RSZ-9495), which
+# at the top came to 4,736 cells in one round where no end missed 4 ps. The
+# flow's margins already hold the measured gap to sign-off, so only ends that
+# miss them are repaired.
+proc repair_hold {margin} {
+    unset_dont_use {HB*_ASAP7*}
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use {HB*_ASAP7*}
+}
+
 # Repair on extracted wires, with routing and extraction again after each round
 proc repair_routed {setup_margin hold_margin} {
     global platform
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_args {-hold_missed_only}
 }
 
 # The top's detailed routes stop after a wall-clock limit instead of running
