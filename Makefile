@@ -151,25 +151,28 @@ signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 # continuous integration, as the README gives it
 ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-scan-cases latency
 
-# Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks on the final layouts. It runs outside CI and goes
-# on past a failing step so that every miss shows. The top's layout needs
-# only the partition's views, so the partition's sign-off runs beside it.
+# Every level from a clean checkout to GDS, the sign-off command on each, the
+# project's own checks on the final layouts and the hand-off views. It runs
+# outside CI and goes on past a failing step so that every miss shows. The
+# top's layout needs only the partition's views, so the partition's sign-off
+# runs beside it.
 # The layout repeats exactly only at a fixed thread count, so every stage
-# runs with eight.
+# runs with eight. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	status=0; mkdir -p build/logs; \
 	$(MAKE) layout-link THREADS=8 || status=1; \
-	signoff run signoff/wcob_link.toml > build/logs/signoff_wcob_link.log 2>&1 & link=$$!; \
+	signoff run signoff/wcob_link.toml $(SIGNOFF_ARGS) > build/logs/signoff_wcob_link.log 2>&1 & link=$$!; \
 	$(MAKE) gds-top THREADS=8 || status=1; \
 	wait $$link || status=1; \
 	cat build/logs/signoff_wcob_link.log; \
-	signoff run signoff/wcob.toml || status=1; \
+	signoff run signoff/wcob.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k reports || status=1; \
 	scripts/scan_shift_check.sh wcob_link $(LINK)/6_final.v || status=1; \
 	scripts/scan_shift_check.sh wcob $(TOP)/final.v $(LINK)/6_final.v || status=1; \
 	NETLIST="$(LINK)/6_final.v" scripts/reset_x_check.sh wcob_link netlist || status=1; \
 	NETLIST="$(TOP)/final.v $(LINK)/6_final.v" scripts/reset_x_check.sh wcob netlist || status=1; \
 	$(MAKE) latency || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

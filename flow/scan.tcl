@@ -252,7 +252,9 @@ proc leaf_order {groups scene} {
 
 # The net that feeds a chain and the pin that takes its end, read before
 # any chain changes. Repair may have put buffers between the last flop and
-# the chain's output buffer.
+# the chain's output buffer, and some of them also drive logic. The walk back
+# from scan_out stops at the first net with another load, so that only the
+# scan path moves to the new last flop.
 proc chain_ends {chain old} {
     set block [ord::get_db_block]
     set input [[[lindex $old 0] findITerm SI] getNet]
@@ -261,10 +263,11 @@ proc chain_ends {chain old} {
     set tap ""
     while {1} {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
         }
-        if {$driver eq $last} break
+        if {$driver eq $last || $loads > 1} break
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             error "scan: the end of chain $chain does not lead back to [$last getName]"
         }

@@ -13,6 +13,57 @@ proc partition_views {} {
         fast build/wcob_link/3_place_slow.lib]
 }
 
+# Hold margins
+# On the routed top of commit 9cd2ce7, sign-off's parasitics read hold up to
+# 4.0 ps worse than the flow's own extraction (median 0.6 ps, and 16 of
+# 7,330 ends at FF over 3 ps), except at four partition input pins in shift
+# mode, which read 5.3 to 7.8 ps worse. Each repair pads hold to 4 ps, and
+# the partition inputs get hold cells of their own up to 8 ps.
+set hold_margin 4
+set partition_input_margin 8
+
+# Hold repair alone may use the kit's hold cells, which the xp pattern of
+# the dont-use list bars, so that no port or slew buffer comes out as one
+if {[info commands repair_hold] eq ""} {
+    proc repair_hold {margin} {
+        unset_dont_use {HB*_ASAP7*}
+        repair_timing -hold -hold_margin $margin
+        set_dont_use {HB*_ASAP7*}
+    }
+}
+
+# Hold cells at the partitions' inputs, one round at a time, until every
+# input meets the margin in every scene given as mode and scene pairs. An
+# empty mode leaves the current one, and a named mode ends back in func.
+proc pad_partition_inputs {margin scenes} {
+    set inputs {}
+    foreach link {0 1 2 3} {
+        lappend inputs {*}[get_pins -filter "direction == input" u_link$link/*]
+    }
+    unset_dont_use {HB*_ASAP7*}
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        set short {}
+        foreach {mode scene} $scenes {
+            if {$mode ne ""} { set_mode $mode }
+            foreach path [find_timing_paths -path_delay min -to $inputs -scene $scene -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+                dict set short [get_full_name [get_property $path endpoint]] 1
+            }
+        }
+        if {![dict size $short]} break
+        foreach name [dict keys $short] {
+            lassign [pin_centre [[ord::get_db_block] findITerm $name]] x y
+            insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins [escape_name $name]] \
+                -location [list $x [expr {$y - 1.0}]] -buffer_name partition_hold -net_name partition_hold
+            incr added
+        }
+    }
+    set_dont_use {HB*_ASAP7*}
+    if {[lsearch -exact [dict keys $scenes] ""] < 0} { set_mode func }
+    puts "partition inputs: $added hold cells"
+}
+
 proc read_corner_libraries {} {
     global platform
     define_corners slow fast
@@ -157,6 +208,32 @@ proc report_stage {stem title} {
     puts [read [set channel [open $stem.timing.txt]]][close $channel]
 }
 
+# Mean clock arrival of the top's registers that capture the partitions' outputs
+# These skid registers hang on gated branches some 30 ps behind the mean of
+# all registers. With the partitions balanced to that mean, their outputs
+# reached the skid registers with no hold slack, and hold repair put about
+# 6,000 buffers on those paths. The partitions are balanced to the
+# registers that they feed instead.
+proc receiver_clock_arrival {corner} {
+    set outputs {}
+    foreach link {0 1 2 3} {
+        lappend outputs {*}[get_pins -filter "direction == output" u_link$link/*]
+    }
+    set sum 0.0
+    set count 0
+    foreach path [find_timing_paths -through $outputs -path_delay min -scene $corner \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![regexp {^(.*)/(D|SI)$} $end -> inst]} continue
+        set clock [get_pins -quiet [escape_name $inst]/CLK]
+        if {![llength $clock]} continue
+        set sum [expr {$sum + [clock_arrival [get_full_name $clock] $corner]}]
+        incr count
+    }
+    if {!$count} { error "no register of the top captures a partition output" }
+    expr {$sum / $count}
+}
+
 # Partition clock balance
 # The partitions' own registers sit behind their core tree, so their pins
 # should see the clock that much ahead of the top's registers. The latency
@@ -172,7 +249,7 @@ proc balance_partition_clock {update} {
     for {set step 0} {$step < 24} {incr step} {
         set gaps {}
         foreach corner {slow fast} {
-            set target [expr {[mean_clock_arrival core_clk $corner] - [partition_core_latency $corner]}]
+            set target [expr {[receiver_clock_arrival $corner] - [partition_core_latency $corner]}]
             set arrival 0.0
             foreach partition $partitions {
                 set arrival [expr {$arrival + [clock_arrival [$partition getName]/core_clk $corner] / 4.0}]

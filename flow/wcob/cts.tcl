@@ -2,6 +2,7 @@
 
 set level wcob
 source flow/common.tcl
+source flow/scan.tcl
 source flow/wcob/corners.tcl
 
 read_corner_libraries
@@ -150,13 +151,16 @@ build_trunk scan_clk $scan_feed [expr {$pin_x + 1.5}] [expr {$core_bottom + 2.16
 detailed_placement
 
 # trunk balance
+# Placement estimates read the long trunk about 60 ps slower than its
+# routes, so the balance is made on global routes. The rest of the stage
+# goes back to placement estimates, and the routing stage balances again.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+global_route
+estimate_parasitics -global_routing
+balance_partition_clock {}
+detailed_placement
 estimate_parasitics -placement
-balance_partition_clock {
-    detailed_placement
-    estimate_parasitics -placement
-}
 
 # The trunks are finished by hand, so later repairs must leave them alone
 foreach inst [$block getInsts] {
@@ -254,12 +258,39 @@ foreach iterm $srams {
 # port budgets on the built tree
 read_sdc constraints/wcob.func.sdc
 estimate_parasitics -placement
+
+# scan chains by clock leaf
+# The top's eight chains are cut again west to east, now at leaf borders,
+# and the partitions' chains follow their own lists.
+set old [read_chains $results/3_place.chains {0 1 2 3 4 5 6 7}]
+set ends {}
+dict for {chain insts} $old {
+    dict set ends $chain [chain_ends $chain $insts]
+}
+set stale [lmap inst [concat {*}[dict values $old]] { [$inst findITerm SI] getNet }]
+set chains {}
+set chain 0
+foreach groups [cut_groups [leaf_groups [concat {*}[dict values $old]]] 8] {
+    set order [scan_chain_tail [leaf_order $groups fast]]
+    lappend chains [restitch_chain $chain [dict get $ends $chain] $order]
+    incr chain
+}
+remove_unread_scan_nets $stale
+set partition_chains [split [string trim [read [set channel [open build/wcob_link/4_cts.chains]]]][close $channel] "\n"]
+foreach link {0 1 2 3} {
+    foreach line $partition_chains {
+        set flops [lmap flop [lrange $line 1 end] { string cat u_link$link/ $flop }]
+        lappend chains [concat [expr {8 + 8 * $link + [lindex $line 0]}] $flops]
+    }
+}
+write_chains $results/4_cts.chains $chains
+estimate_parasitics -placement
 report_stage $results/4_cts "before repair"
 
 # repair
 repair_design_all
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

@@ -45,13 +45,17 @@ if {[balance_partition_clock {}] > 0} {
 # below the rest of their branch and at the end of a long wire (600 ps at
 # the slow corner against a mean of 552, over the 595 ps insertion limit).
 # Such a register takes its leaf's input net instead, which keeps it on its
-# own clock tree, and a leaf left without a load goes.
+# own clock tree, and a leaf left without a load goes. A leaf with more
+# than two registers is a branch of its own and stays.
 set mean [mean_clock_arrival core_clk slow]
 set late {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$sink isInputSignal]} continue
+    set sinks [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $sinks] > 2} continue
+    foreach sink $sinks {
         set time [clock_arrival [escape_name [[$sink getInst] getName]]/[[$sink getMTerm] getName] slow]
         if {$time > $mean + 25.0} { lappend late [list $inst $sink $time] }
     }
@@ -75,7 +79,8 @@ foreach item $late {
 }
 
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_hold $hold_margin
+pad_partition_inputs $partition_input_margin {{} fast}
 detailed_placement
 foreach inst $moved {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

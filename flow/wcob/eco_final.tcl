@@ -101,8 +101,7 @@ insert_test_mode_buffer feed $root/A 300.0 46.0
 
 # hold in both modes
 # Only new and resized cells may move, as in the first round. Shift at the
-# fast corner binds. The tool reads its worst path some 16 ps worse than
-# sign-off does, and the 10 ps margin is kept on top of that.
+# fast corner binds.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match test_mode_* [$inst getName]]} {
@@ -110,7 +109,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend locked $inst
     }
 }
-repair_timing -hold -hold_margin 10
+repair_hold $hold_margin
+pad_partition_inputs $partition_input_margin {func fast shift shift_fast}
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

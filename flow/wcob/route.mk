@@ -28,7 +28,7 @@ picture-top: runs/wcob/layout.png
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_repair.odb $(TOP_BUILD)/6_eco.odb \
 	$(TOP_BUILD)/final.def: THREADS = 8
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_LATE) flow/wcob/cts.tcl
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_LATE) flow/wcob/cts.tcl $(LINK_BUILD)/4_cts.odb
 	rm -f $(TOP_BUILD)/4_cts.timing.txt
 	$(call layout,flow/wcob/cts.tcl,$(TOP_BUILD)/4_cts.log)
 	cat $(TOP_BUILD)/4_cts.timing.txt

@@ -16,6 +16,23 @@ global_route -congestion_report_file $results/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage $results/5_route "global route"
 
+# partition clock balance
+# Repair and placement since the tree stage move the trunk and the register
+# tree apart, and hold repair would pad the partitions' outputs for it. The
+# balance is made again on these global routes, and the first ECO round
+# trims it on extracted wires.
+if {[balance_partition_clock {}] > 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match core_clk_delay* [$inst getName]] || [string match scan_clk_delay* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    detailed_placement
+    global_route -congestion_report_file $results/5_route.congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage $results/5_route "global route, balanced"
+}
+
 # repair on routed estimates
 # The write paths from a link FIFO head to the SRAM group at the far end of
 # the die are the longest in the top. Their repeaters are sized here, then

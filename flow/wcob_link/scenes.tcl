@@ -8,10 +8,12 @@ set hold_margin 4
 
 # Hold repair alone may use the kit's hold cells, which the xp pattern of
 # the other stages bars, so that no port or slew buffer comes out as one
-proc repair_hold {margin} {
-    unset_dont_use {HB*_ASAP7*}
-    repair_timing -hold -hold_margin $margin
-    set_dont_use {HB*_ASAP7*}
+if {[info commands repair_hold] eq ""} {
+    proc repair_hold {margin} {
+        unset_dont_use {HB*_ASAP7*}
+        repair_timing -hold -hold_margin $margin
+        set_dont_use {HB*_ASAP7*}
+    }
 }
 
 # Plain forms of the tree and routed repair steps, unless the tool's hooks bring their own
