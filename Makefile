@@ -116,7 +116,8 @@ clean-top:
 
 # project checks that need no layout
 
-.PHONY: latency check-reset-x check-scan-cases check-scan-link signoff-bench signoff-early ci
+.PHONY: latency check-reset-x check-slot-reuse check-decode-proof check-scan-cases check-scan-link signoff-bench \
+	signoff-early ci
 
 latency:
 	scripts/latency_report.sh
@@ -125,6 +126,18 @@ check-reset-x:
 	scripts/reset_x_check.sh wcob_link rtl
 	scripts/reset_x_check.sh wcob rtl
 	scripts/reset_x_check.sh wcob_link rtl tests/cases/reset_x_queue_valid.patch 2>&1 | grep -q 'store_valid unknown'
+
+# A slot written again in the cycle after its release, and the check on RTL
+# whose writes ignore the commit read
+check-slot-reuse:
+	scripts/slot_reuse_check.sh
+	scripts/slot_reuse_check.sh tests/cases/slot_reuse_write_in_read.patch 2>&1 | grep -q 'is written in a cycle in which it is read'
+
+# The decoder with its header CRC result reloaded in every cycle equals the
+# decoder as written, and a decoder that never loads it does not
+check-decode-proof:
+	scripts/decode_proof.sh tb/formal/header_fresh_stuck.patch
+	scripts/decode_proof.sh tests/cases/header_fresh_never.patch 2>&1 | grep -q 'header_fresh_never not proved'
 
 check-scan-cases:
 	scripts/scan_shift_check.sh -c tests/cases/scan_stitched.chains scan_case tests/cases/scan_stitched.v
@@ -149,7 +162,8 @@ signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 	signoff run signoff/wcob.toml --early $(TOP)/synth.v --out build/signoff/early_wcob
 
 # continuous integration, as the README gives it
-ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-scan-cases latency
+ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-slot-reuse check-decode-proof \
+	check-scan-cases latency
 
 # Every level from a clean checkout to GDS, the sign-off command on each, the
 # project's own checks on the final layouts and the hand-off views. It runs

@@ -743,8 +743,11 @@ ports ready                                                           aligned ba
                                                                       A1 A2 B1 B2 on the other. Order per source over
                                                                       both ports, 1,150 stores or more per 1,000 cycles
 write refused by commit reads until its bank is ``test=backpressure`` three bank batches with both ports ready, so all
-reserved, and a slot written again in the                             links write one bank while it is read for
-cycle after its release                                               commits. No store dropped, every store released
-                                                                      within 384 cycles. The slot written again in the
-                                                                      cycle after its release is not provoked
+reserved, and a slot written again in the       and the slot reuse    links write one bank while it is read for
+cycle after its release                         check                 commits. No store dropped, every store released
+                                                                      within 384 cycles. The slot reuse check drives
+                                                                      the store ports inside the block, brings store
+                                                                      q + 64 to its bank in the read cycle after slot
+                                                                      q is released, and sees it refused there and
+                                                                      written in the next cycle
 =============================================== ===================== ==================================================

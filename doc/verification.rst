@@ -11,7 +11,9 @@ only if no check failed, and otherwise with ``BENCH FAIL`` and the first
 error.
 
 A second bench, ``wcob_latency_tb``, places one ``wcob_link`` alone and
-measures the lane-to-core latency.
+measures the lane-to-core latency. ``wcob_link_tb`` checks one ``wcob_link``
+at its own ports, and ``wcob_slot_reuse_tb`` drives the top's store path from
+inside to reach a cycle that no port can choose.
 
 Testbench structure
 -------------------
@@ -187,8 +189,10 @@ window         sources 6 and 9 stall on a full window with an empty   ``SLOT_DRO
 config         every register read and written through every link,    exact data of every read, round robin after a
                unlisted addresses, ``config_rsp_ready`` held low for  hold (all four links among the first five
                1,500 and 800 cycles while stores run at line rate,    responses), ``CONFIG_DROPS`` and ``STORE_DROPS``
-               reserved packets counted, sixteen requests on one      read 0 after the holds, counters clear on write,
-               link with responses held                               dropped requests counted exactly
+               six requests outstanding on link 0 with one response   read 0 after the holds, every one of the six
+               taken 3 to 12 cycles after the sixth is sent (30       requests answered and ``CONFIG_DROPS`` of link 0
+               times), reserved packets counted, sixteen requests on  still 0 after the sweep, counters clear on
+               one link with responses held                           write, dropped requests counted exactly
 recovery       the four lanes of a link in phase, all four pausing    aligned with four words of skew and every store
                together for 1 to 3 words after 8% of flits. Four      released without a resend, never aligned with
                words of skew with each lane early in turn, then six   six (``LINK_STATUS``). One ``ALIGN_LOSS`` and
@@ -214,6 +218,18 @@ Findings are those of the design review, numbered as there. Findings 1 and
 10 to 12 are closed by timing, skew and floorplan checks, not by these runs.
 The partition is tested where it stands, as ``dut.u_link0``, and link 0
 carries every kind of traffic above, including a lane reset.
+
+In the config run's sweep the sender breaks rule 4 on link 0. The request
+path of one link holds six requests: two in the response queue, one in the
+request register, one in the link's capture register and two in the
+partition's queue. With responses held, five requests fill it up to one queue
+entry, and a sixth is sent. The response port then takes a single response 3
+to 12 cycles after the sixth left the sender, and the waiting entry leaves the
+queue about four cycles later. Run three times over that delay, each time
+from a random start, the sweep brings the sixth request to the queue in the
+very cycle the entry leaves, two to four times in eight seeds of the simulator
+in tools/. The queue has room then, so all six must be answered. The sweep
+adds about 3,100 cycles to the config run (9,260 in all).
 
 The cases of the second review each have a directed check:
 
@@ -257,9 +273,10 @@ Cases from the protocol models
 ------------------------------
 
 The specification lists six bench cases taken from counterexamples of the
-protocol models ("Bench tests from the models"). All six now have a check in
-the run named there, except that no run provokes a slot written again in the
-cycle after its release (the second half of the sixth).
+protocol models ("Bench tests from the models"). All six have a check in the
+run named there. The second half of the sixth, a slot written again in the
+cycle after its release, cannot be provoked from the ports and has a check of
+its own (see "Slot reuse check").
 
 In the core_reset run the sender acts on the count-0 messages 60 cycles
 late, as a slow fabric would. Any release message between the last count-0
@@ -303,8 +320,52 @@ interface allows, so the run keeps to three.
 
 A slot written in the cycle after its release needs store q + 64 of a source
 waiting at its bank as store q commits. The sender sends store q + 64 only
-after it has seen the release of q, which is many cycles later, so no run
-provokes it, and the case stays open.
+after it has seen the release of q, which is many cycles later, so no run of
+the bench provokes it. The slot reuse check drives that cycle directly.
+
+Slot reuse check
+----------------
+
+``wcob_slot_reuse_tb`` places ``wcob`` with its lanes held in reset and drives
+the store ports of the four partitions itself, by forcing the nets between the
+partitions and the receive stages. It reaches inside the block, so it is a
+project check and not a sign-off bench. In each of 16 trials a fresh source s
+sends store 0 on link 0 and store 64 on link 1 d cycles later, with d from -2
+to 13, then stores 1 to 63 on all four links. Store 64 belongs in the slot of
+store 0. The bench reads the head check, the bank arbiter and the SRAM pins,
+and checks that
+
+- no bank is written in a cycle in which it is read,
+- store 64 is dropped and counted once if it wins its bank before the head has
+  passed store 0, and is written in the cycle it wins its bank otherwise, but
+  never in the read cycle right after the release,
+- every store leaves in sequence order with its own address, mask and data,
+  store 64 after store 63, and the release messages of the source add up to 64
+  or 65.
+
+Store 64 is dropped for d = -2 to 1 and written for d = 2 to 13. With d = 2
+it reaches its bank in the cycle after slot (s, 0) is released, is refused
+because the commit read owns the bank, and is written one cycle later, as the
+specification's "Head check and commit" gives. The bench fails if no trial
+reaches that cycle. ``scripts/slot_reuse_check.sh`` runs it through the
+simulator hook in tools/ (about 2 seconds), and ``make check-slot-reuse``, which
+CI runs, also runs it on a copy of the RTL whose bank arbiter lets writes
+ignore the commit read (``tests/cases/slot_reuse_write_in_read.patch``). That
+copy writes banks in their read cycles from the first trial on and fails.
+
+Partition bench
+---------------
+
+``wcob_link_tb`` places one ``wcob_link`` alone, with its ready inputs in the
+bench's hands. It is an extra bench of the partition's sign-off configuration
+with one run (``+test=reset``, about 600 cycles). It checks at the partition's
+ports that ``store_valid`` and ``config_valid`` are low from the first core edge
+that samples ``core_rst_n`` low, that a held transfer keeps its payload, that
+eight stores and three requests behind held ready inputs lose exactly two
+stores and one request at the full queues, and that stores and requests come
+out unchanged after a reset. The reset comes while both queues offer their
+heads, which catches link mutant 92. The sign-off counts an extra bench for
+coverage and mutants, but not at a release.
 
 Lane-to-core latency
 --------------------
@@ -363,6 +424,13 @@ drop stores. A sender that repeats restarts while its read is outstanding,
 as the bench's own did before, still passes core_reset, so at this timing the
 block does not rely on the sender's rule.
 
+The checks added for the mutant survivors were seen to fail too. The config
+run, built with the mutant netlist of the sign-off run and top mutant 9
+switched on, fails on a request of the sweep that gets no response. A scratch
+copy of the RTL whose queues offer ``valid[0]`` without the reset mask fails
+the partition bench at both valid outputs. The slot reuse check and the decoder
+proof fail on their patches in tests/cases, in every CI run.
+
 Not checked
 -----------
 
@@ -372,15 +440,22 @@ Not checked
 - A gap timer that reaches 1,024 in the cycle of a clear, and a counter event
   in the cycle of a write. The bench cannot place a configuration write on an
   exact core cycle from the lanes.
-- A configuration request that reaches a full link queue in the cycle an
-  entry leaves it. Whether it is taken or dropped depends on the exact core
-  cycle, and either way the count of answered and dropped requests adds up.
+- A configuration request that reaches a full link queue (two entries) in the
+  cycle an entry leaves it. Whether it is taken or dropped depends on the exact
+  core cycle, and either way the count of answered and dropped requests adds
+  up. The config run covers a request that reaches a queue of one entry in the
+  cycle that entry leaves.
 - Two sources writing one sector. The monitor tells sources apart by address,
   so sources never share one.
 - The exact number of lane words lost to an overflow. The bench does not know
   how full a buffer was when the other lanes paused, so it bounds the count.
-- A slot written in the cycle after its release, and the number of times a
-  write is refused before its bank is reserved. Neither reaches a port.
+- The number of times a write is refused before its bank is reserved. It
+  reaches no port, and the slot reuse check makes one refusal only.
+- The bench's check that all four links are among the first five responses
+  after a hold rests on the links' requests reaching the register block in
+  turn, which the design does not promise. Probe copies of the bench with other
+  random streams failed it (first five from links 3, 0, 2, 3, 0) with every
+  other check passing. The signed-off seed passes.
 
 Coverage and mutants
 --------------------
@@ -396,22 +471,32 @@ the clock root multiplexers see both inputs.
 
 The figures below come from the sign-off coverage and mutant checks, first
 with the ten original runs and then with all twelve and the added checks.
+The last three rows were run on commit 1d0238b, before and after the checks
+for the survivors were added (the sweep in the config run and the partition
+bench), with ``signoff run ... --only lock,design,bench,coverage,mutants``
+into ``build/signoff/tests_link`` and ``build/signoff/tests_top``.
 
-=========== ========== ================ ================ ============ ============
-level       runs       lines            branches         mutants      control
-=========== ========== ================ ================ ============ ============
-wcob_link   ten        100 % (135)      96.6 % (56/58)   25 of 30     14 of 20
-wcob_link   twelve     100 % (135)      100 % (58/58)    29 of 30     18 of 20
-wcob        ten        99.3 % (446/449) 97.7 % (172/176) 24 of 30     15 of 20
-wcob        twelve     99.6 % (447/449) 99.4 % (175/176) 29 of 30     19 of 20
-=========== ========== ================ ================ ============ ============
+=========== ================= ================ ================ ============ ============
+level       runs              lines            branches         mutants      control
+=========== ================= ================ ================ ============ ============
+wcob_link   ten               100 % (135)      96.6 % (56/58)   25 of 30     14 of 20
+wcob_link   twelve            100 % (135)      100 % (58/58)    29 of 30     18 of 20
+wcob        ten               99.3 % (446/449) 97.7 % (172/176) 24 of 30     15 of 20
+wcob        twelve            99.6 % (447/449) 99.4 % (175/176) 29 of 30     19 of 20
+wcob_link   twelve, partition 100 % (135)      100 % (58/58)    29 of 30     19 of 20
+            bench
+wcob        twelve, before    99.6 % (447/449) 99.4 % (175/176) 29 of 30     18 of 20
+wcob        twelve, sweep     99.6 % (447/449) 99.4 % (175/176) 30 of 30     18 of 20
+=========== ================= ================ ================ ============ ============
 
 The bars are 90 % for lines and branches, 26 of 30 and 14 of 20. The mutant
-check takes about 2.5 minutes for the partition and 9 minutes for the top.
-With the model cases added, the top's coverage and mutant checks were run
-again and gave the same figures as the twelve-run row, with the same two
-survivors (top 9 and 106). The mutant check took 5.6 minutes. The
-partition's coverage and mutant checks were not run again.
+check takes about 3 to 4 minutes for the partition and 7 minutes for the top.
+The partition's run before the partition bench gave the twelve-run row again
+(29 of 30 and 18 of 20). The sign-off counts the partition bench for coverage
+and mutants but not at a release, where the partition's control figure is
+18 of 20 (90 %). At the top, mutant 104 (a bank's write enable stuck at 1 in
+its chip enable) was set aside by the sign-off's rule for RAM pins while idle
+and redrawn, and the control figure was 18 of 20 both before and after.
 
 The one hole left in coverage is the branch that stops ``SLOT_DROPS`` at
 65,535 (``wcob_config_regs``, lines 128 and 129), which no run of this length
@@ -443,23 +528,49 @@ top 105    missing marker never seen on link 1                     recovery, one
 top 110    lane 3 of link 0 never counting an overflow             recovery, ``OVERFLOWS`` per lane
 ========== ======================================================= =====================================
 
-Five survive. None of them changes a port of the block that the bench can
-read at a cycle it can choose.
+Before these checks three survived at each level: link 18, 92 and 105, and
+top 9, 94 and 106.
 
-- top 9 drops a configuration request that reaches a full queue of link 0 in
-  the cycle an entry leaves it (see "Not checked").
-- top 106 reloads the header CRC result of link 2 in every cycle instead of
-  after each header. The CRC state changes only after a flit, so the value
-  read after the odd flit is still the header's. No input was found that
-  changes an output, but the proof did not finish in its minute.
-- link 18 loads an idle header with its pad into a free store queue entry,
-  which is never committed. Only the partition's store data changes, while
-  ``store_valid`` is low.
+- top 9 drops every configuration request that reaches link 0's queue in a
+  cycle an entry leaves it. The config run's sweep now brings the sixth
+  outstanding request to the queue in that cycle, and the run fails.
 - link 92 keeps the partition's ``config_valid`` high for one more cycle into
-  a core reset, when the block's receive stage already holds
-  ``config_ready`` low.
+  a core reset, when the block's receive stage already holds ``config_ready``
+  low. The partition bench catches it at the partition's ports.
+- top 106 reloads the header CRC result of link 2 in every cycle instead of
+  after each header. It is equivalent, and the decoder proof below shows it.
+  The sign-off's own proof of it does not finish, so its report still lists
+  it as a survivor.
+- top 94 loads the head register of lane 0 of link 0 during a flush. The
+  flush also holds that lane's ``head_valid`` low, the head register is
+  loaded again before ``head_valid`` rises, and the deskew reads the head
+  only through ``head_valid``. No port of the partition or the block can show
+  it.
+- link 18 loads an idle header with its pad into a free store queue entry,
+  which is never committed and never counted. Only the partition's store
+  payload changes, while ``store_valid`` is low, and the receive stage takes
+  a payload only with ``store_valid``. No port of the block can show it.
 - link 105 reloads configuration queue entry 0 from an empty entry 1, which
-  changes the request fields only while ``config_valid`` is low.
+  changes the request fields only while ``config_valid`` is low. As with 18,
+  the interface gives those fields no meaning then, and no port of the block
+  can show it.
+
+Decoder proof
+~~~~~~~~~~~~~
+
+``scripts/decode_proof.sh`` proves the packet decoder as written equal, at
+every output, to the decoder of mutant 106 (``tb/formal/header_fresh_stuck.patch``).
+Both decoders sit behind one copy of the partition's deskew and CRC unit, in
+``tb/formal/wcob_decode_miter.sv``. Every register starts at zero, as in the
+sign-off's own mutant proofs, and every deskew input and both resets are free
+in every cycle, with the core reset flushing the deskew as in the partition.
+The proof runs on one clock, so the two gated registers (the flit register
+and the header register) are written with the enables of their clock gates,
+``scan_en`` being 0. It is a k-induction of depth 8 with SymbiYosys and
+Yices, closed by lemmas on the deskew position, the header register and the
+CRC state, and takes about 6 seconds. The same proof with a decoder that never
+loads the result (``tests/cases/header_fresh_never.patch``) fails at step 5.
+``make check-decode-proof`` runs both in CI.
 
 A surviving mutant is answered with a sharper check in the run that comes
 closest to it, never by removing a check.

@@ -71,6 +71,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The partition at its own ports, which the top-level bench cannot see
+[[extra_bench]]
+top = "wcob_link_tb"
+files = ["tb/wcob_bench_pkg.sv", "tb/wcob_lane_driver.sv", "tb/wcob_link_tb.sv"]
+plusargs = ["+test=reset"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -97,6 +97,7 @@ package wcob_sender_pkg;
     bit response_done[int];
     logic [31:0] response_data[int];
     int max_outstanding[4];
+    int config_limit[4];
 
     // gap handling
     bit gap_polling;
@@ -166,6 +167,7 @@ package wcob_sender_pkg;
         next_tag[l] = 0;
         lossy_until[l] = -1;
         max_outstanding[l] = 0;
+        config_limit[l] = 2;
         crc_damage_sent[l] = 0;
         link_down[l] = 0;
         for (int s = 0; s < 16; s++)
@@ -396,7 +398,7 @@ package wcob_sender_pkg;
         return restart_packet();
       end
 
-      if (config_queue[link].size() > 0 && outstanding[link].size() < 2)
+      if (config_queue[link].size() > 0 && outstanding[link].size() < config_limit[link])
         return request_packet(take_config(link));
 
       while (resend_queue[link].size() > 0) begin

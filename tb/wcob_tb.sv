@@ -140,6 +140,7 @@ module wcob_tb;
   int ready_mode = 0;
   int ready_start = 0;
   int response_ready_mode = 0;
+  int response_pulse_cycle = -1;
   bit window_active = 0;
   int window_released = 0;
   int transfers_seen = 0;
@@ -178,7 +179,7 @@ module wcob_tb;
   function automatic logic response_ready_value();
     case (response_ready_mode)
       0: return 1'b1;
-      1: return 1'b0;
+      1: return cycle == response_pulse_cycle;
       default: return ($urandom % 2) == 1;
     endcase
   endfunction
@@ -1346,6 +1347,46 @@ module wcob_tb;
     expect_quiet_counters();
   endtask
 
+  // Rule 4 broken on purpose, with a request that reaches link 0's queue
+  // around the cycle an entry leaves it. With responses held, five requests
+  // fill the response queue, the request register, the capture register and
+  // one queue entry. A sixth is sent, and the response port takes a single
+  // response a given number of cycles later, which lets the waiting entry
+  // leave. Somewhere in the sweep the sixth request arrives in the very cycle
+  // the entry leaves. The queue then has room, so all six must be answered.
+  task automatic queue_leave_sweep();
+    logic [31:0] value;
+    sender.config_limit[0] = 6;
+    for (int pass = 0; pass < 3; pass++)
+      for (int delay = 3; delay <= 12; delay++) begin
+        int last;
+        int sent;
+        response_ready_mode = 1;
+        for (int k = 0; k < 5; k++)
+          void'(sender.submit(0, 0, REG_IDENT, '0, CHECK_EXACT, IDENT_VALUE));
+        cycles(60 + $urandom % 4);
+        last = sender.submit(0, 1, REG_SCRATCH, 32'(1000 * pass + delay));
+        sent = -1;
+        while (sent < 0) begin
+          @(posedge core_clk);
+          foreach (sender.outstanding[0][k])
+            if (sender.outstanding[0][k].id == last)
+              sent = sender.outstanding[0][k].sent_cycle;
+        end
+        response_pulse_cycle = sent + delay;
+        cycles(delay + 24);
+        response_ready_mode = 0;
+        wait_request(last, 400);
+      end
+    sender.config_limit[0] = 2;
+    if (sender.max_outstanding[0] != 6)
+      report_error($sformatf("link 0 had at most %0d requests outstanding in the sweep, not 6", sender.max_outstanding[0]));
+    expect_register(1, REG_SCRATCH, 32'(2000 + 12));
+    read_register(2, REG_CONFIG_DROPS, value);
+    if (value != 0)
+      report_error($sformatf("CONFIG_DROPS of link 0 reads %0d after the sweep", value));
+  endtask
+
   task automatic run_config();
     logic [31:0] value;
     logic [7:0] unlisted [6];
@@ -1420,6 +1461,8 @@ module wcob_tb;
         report_error($sformatf("link %0d had %0d requests outstanding", l, sender.max_outstanding[l]));
     expect_link_counters(REG_CONFIG_DROPS, '{0, 0, 0, 0});
     expect_link_counters(REG_STORE_DROPS, '{0, 0, 0, 0});
+
+    queue_leave_sweep();
 
     // counters that count
     sender.forced[1].push_back(reserved_packet(4'h7, random_flit()));

@@ -30,7 +30,7 @@ report, a review finding or a failing test.
 | closed | open |
 |---|---|
 | specification, interface, review record, protocol models | one whole top sign-off run on the final layout (its checks passed in two runs: all but the timing audit on it, the audit on the layout before) |
-| RTL of both levels, testbench with twelve runs, coverage and mutants in CI | a slot written again in the cycle after its release is not provoked by the bench |
+| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | |
 | partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | the limits' planned cell counts differ from the requirements' |
 | top layout: every sign-off check but the timing audit passes on the final layout, and the audit passed on the one before | |
 | top port buffers, IR drop (1.86%), core_clk skew through the hierarchy (35.8 ps) | |
@@ -77,7 +77,8 @@ levels, takes the partition through global placement (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), proves the placed netlist equal to the RTL,
 runs the sign-off command's early checks on both levels, and runs the
-project's own floorplan, constraint, scan, reset and latency checks. Other
+project's own floorplan, constraint, scan, reset, slot reuse and latency
+checks and the decoder proof. Other
 targets:
 
 | target | what it does |
