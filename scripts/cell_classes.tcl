@@ -78,7 +78,8 @@ proc matching_classes {name master} {
         return $classes
     }
 
-    if {[regexp {^hold[0-9]+$} $name]} { lappend classes hold }
+    # the top's ECO names the hold cells at the partitions' inputs itself
+    if {[regexp {^(partition_)?hold[0-9]+$} $name]} { lappend classes hold }
     if {[regexp {^(input|output)[0-9]+$} $name]} { lappend classes ports }
     # tree builder, the top's trunks and their delay buffers, SRAM and clock port buffers
     if {[regexp {^clkbuf_} $name]
