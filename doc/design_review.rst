@@ -261,8 +261,12 @@ the placed or routed design, then the fix.
        interface.
      - medium
      - The top's tree is balanced to the latency that the partition's
-       timing views carry (about 232 ps at SS, 140 ps at FF). Insertion
-       through the hierarchy stays under 595 ps.
+       timing views carry. Each functional clock pin of the partition now
+       has one buffer with its clock mux beside it, which took the core
+       tree from 220 to 273 ps down to 186 to 234 ps (SS). The mux, the
+       clock gates and the leaf level under them stay, so the plan's
+       150 ps is not reached. Insertion through the hierarchy stays under
+       595 ps.
      - the project's clock report, runs/wcob_link/clock_tree.rst
    * - 3
      - The plan put the partitions flush with the north edge, so each lane

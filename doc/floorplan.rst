@@ -223,25 +223,26 @@ west to one hub for each pair of partitions, midway between their
 (within 3 ps of each other). ``scan_clk`` has the same trunk beside it.
 
 The partition's registers sit behind its own core tree, which its timing
-views give as about 232 ps at the slow corner and 138 ps at the fast one.
+views give as about 206 ps at the slow corner and 122 ps at the fast one.
 The trunk is balanced so that the partition pins plus that latency meet the
-mean of the top's registers, by delay buffers on the trunks (or on the
-register tree's root when the partitions come late). Because the trunk
-reaches the partition pins in about 290 ps at the slow corner on estimated
-wires, the register tree's root gets a chain of delay buffers at the tree
-stage, and the top's own registers then arrive at 525 to 572 ps.
+mean arrival of the top registers that capture the partitions' outputs, by
+delay buffers on the trunks (or on the register tree's root when the
+partitions come late). Those skid registers hang on gated branches, some
+30 ps behind the mean of all the top's registers. Balanced to the mean of
+all registers, as in earlier layouts, the partitions' outputs reached them
+with no hold slack, and hold repair put about 6,000 buffers on those paths.
 
-Routing moves the two apart again. On extracted wires the trunk is faster
-than estimated (233 ps to the pins) and the partitions' registers came
-about 70 ps ahead of the top's mean at the slow corner. The first ECO round
-therefore runs the same balance on extracted wires and adds three delay
-buffers to each trunk. Two registers had been left by the tree builder
+Placement estimates read the long trunk about 60 ps slower than its routes
+do, so the tree stage makes the balance on a first global route, and the
+routing stage makes it again on its own global routes before any repair.
+The first ECO round runs the same balance on extracted wires, where it
+trims a step or two. It also looks for registers that the tree builder left
 alone on a leaf a level below the rest of their branch, at the end of a
-long wire (581 and 577 ps on the flow's extraction, against a mean of 535).
-Each takes its leaf's input net instead, and the empty leaf goes. A move to
-another leaf would be wrong here, because the nearest leaves near the mean
-belong to gated trees. The project's clock report gives the resulting
-figures.
+long wire. Such a leaf with one or two registers over 25 ps late gives them
+up to its input net, and the empty leaf goes. A leaf with more registers is
+a branch of its own and stays, and a move to another leaf would be wrong
+here, because the nearest leaves near the mean belong to gated trees. The
+project's clock report gives the resulting figures.
 
 The SRAM clock pins are taken off the tree builder's macro tree. Each SRAM
 gets a leaf buffer of its own beside its clock pin, fed from the net above

@@ -4,7 +4,8 @@ Cells by class and hold cells by endpoint
 The requirements estimate Cuphea-WCOB at about 122,000 cells, with four
 link partitions of about 26,000 and a top of about 18,000. This record
 counts what the layout of commit 9cd2ce7 holds at each stage, before the
-hold rework. The counts come from ``scripts/cell_classes.tcl``, run on the
+hold rework, and what the layout of commit 08f60fc holds after it (the
+last section). The counts come from ``scripts/cell_classes.tcl``, run on the
 stage databases of both levels with the commands of ``make report-cells``
 (which ``make reports`` now includes). A cell counts as synthesized when
 its name is in the level's synthesized netlist, so a resized cell and a flop
@@ -119,6 +120,88 @@ The block holds 175,125 cells, 1.44 times the requirements' figure. The
 synthesized cells alone (99,088) are below it, and hold cells make up
 24% of the block. Of the block's 42,514 hold cells, 34,087 are scan-in
 links, 7,174 are crossings, 50 feed SRAMs and 1,203 are other.
+
+After the hold rework
+---------------------
+
+The layout of commit 08f60fc, built by the whole sign-off run of that
+commit from a clean checkout, stitches the scan chains again by clock leaf,
+pads hold to the measured gap to sign-off (4 ps, 8 ps at the partitions'
+inputs), uses the kit's hold cells, repairs only the ends that miss the
+margin, and balances the partition trunk to the top registers that take
+the partitions' outputs, on global routes (runs/wcob_link/clock_tree.rst,
+runs/wcob/clock_tree.rst). The counts below come from the same script,
+with its one change since, which knows the hold cells that the top's ECO
+puts at the partitions' inputs.
+
+Partition ``wcob_link``, placed as before (14,083 cells):
+
+=========================== ======== ========= ========
+class                       4_cts    5_route   6_final
+=========================== ======== ========= ========
+synthesized logic           7,911    7,911     7,911
+synthesized registers       5,359    5,359     5,359
+clock gates                 46       46        46
+clock tree buffers          594      594       594
+port buffers                674      674       674
+design and timing repair    709      709       709
+hold cells                  46       71        71
+cells                       15,339   15,364    15,364
+tap cells                   617      617       617
+filler and decap            0        0         61,267
+=========================== ======== ========= ========
+
+Top ``wcob``:
+
+=========================== ======== ======== ========= ========= ========
+class                       3_place  4_cts    5_route   6_repair  final
+=========================== ======== ======== ========= ========= ========
+synthesized logic           30,857   30,710   30,706    30,706    30,706
+synthesized registers       15,003   15,003   15,003    15,003    15,003
+clock gates                 44       44       44        44        44
+clock tree buffers          0        834      834       835       835
+port buffers                0        1,797    1,797     1,797     1,797
+design and timing repair    24,505   22,552   22,555    22,555    22,561
+hold cells                  1        76       364       381       393
+cells                       70,410   71,016   71,303    71,321    71,339
+tap cells                   7,103    7,103    7,103     7,103     7,103
+filler and decap            0        0        150,847   150,849   150,858
+=========================== ======== ======== ========= ========= ========
+
+Hold cells by kind of endpoint, before (9cd2ce7) and after (08f60fc), in
+the final layouts:
+
+========================== ========= ========= ========= =========
+kind                       link      link      top       top
+                           9cd2ce7   08f60fc   9cd2ce7   08f60fc
+========================== ========= ========= ========= =========
+scan-in link               3,404     15        20,471    110
+SRAM input                 0         0         50        0
+crossing between trees     287       51        6,026     226
+other                      4         5         1,187     57
+hold cells                 3,695     71        27,734    393
+========================== ========= ========= ========= =========
+
+52 of the top's 110 scan-in cells feed a partition's ``scan_in`` pin from
+the top's chain ports, and the crossings at the top are paths from the
+trunk into the register tree (211) and back (15).
+
+=========================== ============ ============== ========= ==========
+cells, commit 08f60fc       partition    4 partitions   top       block
+=========================== ============ ============== ========= ==========
+synthesized                 13,316       53,264         45,753    99,017
+clock tree, ports, repair   1,977        7,908          25,193    33,101
+hold cells                  71           284            393       677
+in the final layout         15,364       61,456         71,339    132,795
+requirements' estimate      26,000       104,000        18,000    122,000
+=========================== ============ ============== ========= ==========
+
+The block now holds 132,795 cells, 1.09 times the requirements' figure,
+against 175,125 before. Hold cells fell from 42,514 to 677. The top's
+largest class after its logic and registers is design and timing repair
+(22,561 cells). It comes from the placement stage's repair (24,505 cells
+there), which this rework did not touch, and which cells or nets it serves
+was not looked at.
 
 Not checked
 -----------

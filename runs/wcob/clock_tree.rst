@@ -17,40 +17,76 @@ What the flow does now (``flow/wcob/cts.tcl``):
 * Each clock gets a hand-placed trunk to the partitions: a root by the pin,
   a BUFx16f at the band centre and a hub midway between the pins of each
   pair of partitions. scan_clk gets the same trunk beside it.
-* Delay goes on the register tree's root (or on both trunks) until the top's
-  registers sit at the partition pins plus the partition's own core latency,
-  averaged over both corners.
+* Delay goes on the register tree's root (or on both trunks) until the
+  registers that capture the partitions' outputs sit at the partition pins
+  plus the partition's own core latency, averaged over both corners. The
+  balance is made on a first global route.
 * Each SRAM gets a leaf buffer of its own beside its clock pin, fed one
   level above the nearest ungated leaf and moved up the tree while that
   brings it nearer the registers' mean.
+* The top's eight scan chains are stitched again by leaf, as in the
+  partition (the page Floorplan and clocking, section Scan).
 
 The partition's core latency is read from its views, as the middle of its
-``min_clock_tree_path`` and ``max_clock_tree_path`` at a 40 ps edge: 233 ps
-at SS and 140 ps at FF. That is well above the 150 ps that the floorplan
-assumed, so the top's tree carries about 250 ps of balancing delay at SS.
+``min_clock_tree_path`` and ``max_clock_tree_path`` at a 40 ps edge.
 
-Results after the tree and placement repair (estimated wires, ps):
+Balance target and estimates
+----------------------------
 
-======================================= =============== ===============
-figure                                  SS              FF
-======================================= =============== ===============
-top registers and SRAMs                 518 to 566      295 to 322
-partition core_clk pins                 272.9 to 274.5  191.8 to 193.4
-spread of the four partition pins       1.6             1.6
-partition registers (pin + own tree)    506 to 507      332 to 333
-core_clk setup WNS                      +31.2           +237.5
-core_clk hold WNS                       +23.8           +15.2
-======================================= =============== ===============
+Two causes made the layout of commit 9cd2ce7 pad thousands of paths from
+the partitions into the top. The balance aimed the partitions at the mean
+of all the top's registers, but the skid registers that take the
+partitions' outputs hang on gated branches about 30 ps behind that mean,
+so those paths met hold with nothing to spare. And the balance was made on
+placement estimates, which read the long trunk about 60 ps slower than its
+routes: on global routes the partitions came that much early, and the
+routing stage's repair put 3,131 hold cells on their outputs. The target is
+now the mean of the skid registers (``receiver_clock_arrival``), and the
+balance runs on global routes at the tree stage and again at the routing
+stage, before any repair. It took 8 delay buffers on the register tree's
+root where 9cd2ce7 had 14, and the trunks needed none where 9cd2ce7 had 6.
 
-Insertion is 566 ps at most, under the 595 ps limit. The SRAM clocks sit
-within -2 to +13 ps of the registers' mean. Before the SRAMs got their own
-buffers they hung on the nearest leaf net, up to 103 um away, and came 30
-to 105 ps late, which cost 40 ps of hold into them at FF.
+Figures of the flow's reports (``*.timing.txt``) on the layout of commit
+08f60fc, and of 9cd2ce7 for comparison, in ps:
 
-What is not met: the partition itself has 155 ps of skew inside its core
-tree (137 to 292 ps in its CTS report), so skew through the hierarchy is at
-least that, against the 100 ps limit, however the top is balanced.
+=================================== =================== ===================
+figure                              9cd2ce7             08f60fc
+=================================== =================== ===================
+top registers at the tree, SS       525 to 572          408 to 441
+top registers, final, SS            522 to 557          423 to 479
+top registers, final, FF            298 to 336          243 to 286
+partition pins, final, SS           298 to 301          231 to 233
+partition registers, final, SS      530 to 533          437 to 439
+core_clk setup at SS, final         +52.5               +32.0
+core_clk hold at FF, final          +13.1               +4.5
+=================================== =================== ===================
 
-Hold repair added 515 buffers in setup repair and 15,623 in hold repair,
-almost all on scan-in pins. The layout tool times them in functional mode,
-and shift mode needs them all the same, since scan_clk uses the same tree.
+The partition's own tree is 26 ps shorter at SS (206 ps against 232), and
+the top's insertion falls by 78 ps at SS. The project's clock report gives
+insertion and skew through the hierarchy.
+
+Hold cells
+----------
+
+Hold cells on the top by stage (``scripts/cell_classes.tcl``):
+
+================ ========= =========
+stage            9cd2ce7   08f60fc
+================ ========= =========
+tree             15,732    76
+routed           18,863    364
+first ECO        22,740    381
+final            27,734    393
+================ ========= =========
+
+Every repair pads hold to 4 ps, and the partitions' inputs, where sign-off
+read hold up to 7.8 ps worse than the flow in the layout of 9cd2ce7, get
+cells of their own up to 8 ps (three in this layout). On the way, a layout
+with an 8 ps margin everywhere (run P19) still had 6,571 hold cells, and one
+with 4 ps (P21) had 4,736 in its second ECO round alone, where no end missed
+the margin: the layout tool pads ends that meet hold narrowly unless told
+otherwise (``tools/README.rst``).
+
+The routing stage still repairs hold while it repairs setup, and 288 of
+the 393 cells come from there, most of them on crossings from the trunk
+into the register tree that global routes read a few ps short.

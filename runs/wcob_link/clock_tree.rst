@@ -32,20 +32,21 @@ second attempt, the tree with BUFx16f, BUFx12 and BUFx8 only, took 10 ps
 more off the latest register but brought the earliest 90 ps forward and
 doubled the hold cells at the tree stage, so it was not kept.
 
-Figures from ``6_final.tree.txt`` on the routed, extracted partition. The
+Figures from ``6_final.tree.txt`` on the routed, extracted partition of
+commit 9cd2ce7 and of commit 08f60fc. The
 spread includes the 5% derates on both sides, so the skew without them is
 much smaller.
 
 ========== ========================= ========================= =====================
 clock      SS latency (ps)           FF latency (ps)           target
-           9cd2ce7 / now             9cd2ce7 / now
+           9cd2ce7 / 08f60fc         9cd2ce7 / 08f60fc
 ========== ========================= ========================= =====================
-core_clk   220 to 273 / 186 to 234   127 to 159 / 108 to 139   about 150 ps
-rx_clk0    211 to 263 / 163 to 205   122 to 155 / 95 to 120    350 ps, 80 ps skew
-rx_clk1    203 to 250 / 178 to 222   119 to 146 / 104 to 130   350 ps, 80 ps skew
-rx_clk2    191 to 240 / 172 to 222   112 to 143 / 101 to 133   350 ps, 80 ps skew
+core_clk   220 to 273 / 186 to 235   127 to 159 / 108 to 140   about 150 ps
+rx_clk0    211 to 263 / 163 to 204   122 to 155 / 95 to 119    350 ps, 80 ps skew
+rx_clk1    203 to 250 / 179 to 223   119 to 146 / 104 to 130   350 ps, 80 ps skew
+rx_clk2    191 to 240 / 172 to 221   112 to 143 / 101 to 132   350 ps, 80 ps skew
 rx_clk3    199 to 247 / 169 to 210   117 to 147 / 99 to 125    350 ps, 80 ps skew
-scan_clk   234 to 297 / 252 to 316   136 to 176 / 146 to 187   none
+scan_clk   234 to 297 / 252 to 316   136 to 176 / 145 to 187   none
 ========== ========================= ========================= =====================
 
 The core tree is 36 ps shorter at SS and 19 ps at FF, but it still does not
@@ -78,30 +79,38 @@ own. Every repair now aims for 4 ps. Hold repair alone may use the kit's
 hold cells (HB1xp67 to HB4xp67), which the xp pattern of the dont-use list
 barred.
 
+A first layout with these changes (commit 2fdcba3) still had 402 hold
+cells, because the layout tool's hold repair also pads ends that meet the
+margin by a little, for coupling and variation (RSZ-9495). The margin
+already holds the measured gap to sign-off, so the hooks in tools/ now ask
+for repair of the ends that miss it only (commit 08f60fc).
+
 Hold cells by kind of endpoint, from ``scripts/cell_classes.tcl`` (the run
 record Cells by class and hold cells by endpoint):
 
-========================== ========== ==========
-kind                       9cd2ce7    now
-========================== ========== ==========
-scan-in links              3,404      83
-crossings between trees    287        313
-other                      4          6
-all hold cells             3,695      402
-========================== ========== ==========
+========================== ========== ========== ==========
+kind                       9cd2ce7    2fdcba3    08f60fc
+========================== ========== ========== ==========
+scan-in links              3,404      83         15
+crossings between trees    287        313        51
+other                      4          6          5
+all hold cells             3,695      402        71
+========================== ========== ========== ==========
 
-The crossings are shift-mode paths from a lane tree into the core tree,
+The crossings are shift-mode paths between a lane tree and the core tree,
 which the lane muxes now reach about 20 ps earlier than the core mux.
 
 Cells, taps and fill apart, and utilization:
 
-======================= ================ ================
-stage                   9cd2ce7          now
-======================= ================ ================
-placed                  14,083, 59.7 %   14,083, 59.7 %
-tree, repaired          18,333, 68.2 %   15,385, 64.0 %
-routed, final           18,979, 69.3 %   15,695, 64.0 %
-======================= ================ ================
+======================= ================ ================ ================
+stage                   9cd2ce7          2fdcba3          08f60fc
+======================= ================ ================ ================
+placed                  14,083, 59.7 %   14,083, 59.7 %   14,083, 59.7 %
+tree, repaired          18,333, 68.2 %   15,385, 64 %     15,339, 64 %
+routed, final           18,979, 69.3 %   15,695, 64 %     15,364, 64 %
+======================= ================ ================ ================
 
-Setup at SS on the flow's extraction went from +56.1 to +72.4 ps, and hold
-at FF is +7.4 ps in both modes.
+The utilization of the new layouts is the layout tool's rounded figure.
+On the flow's extraction, setup at SS reads +56.1 ps (9cd2ce7), +72.4 ps
+(2fdcba3) and +52.4 ps (08f60fc), and hold at FF +6.7, +7.4 and +4.2 ps in
+both modes.
