@@ -90,7 +90,7 @@ proc matching_classes {name master} {
         lappend classes tree
     }
     # Design repair copies a tie cell for each load and names the copy after it
-    if {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|remap)[0-9]+$} $name]
+    if {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|remap|distant_load)[0-9]+$} $name]
         || [regexp {^test_mode_(feed|root|link[0-3])[0-9]*$} $name]
         || ([regexp {^TIE(HI|LO)} $master] && [regexp {^(.+)_[0-9]+$} $name -> load]
             && [info exists synthesized($load)])} {

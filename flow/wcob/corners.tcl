@@ -14,12 +14,12 @@ proc partition_views {} {
 }
 
 # Hold margins
-# On the routed top of commit 9cd2ce7, sign-off's parasitics read hold up to
-# 4.0 ps worse than the flow's own extraction (median 0.6 ps, and 16 of
-# 7,330 ends at FF over 3 ps), except at four partition input pins in shift
-# mode, which read 5.3 to 7.8 ps worse. Each repair pads hold to 4 ps, and
-# the partition inputs get hold cells of their own up to 8 ps.
-set hold_margin 4
+# On the routed tops of commits 9cd2ce7 and 08f60fc, sign-off's parasitics
+# read hold at a register up to 4.0 and 4.4 ps worse than the flow's own
+# extraction (median 0.6 ps, and 2 of 17,381 ends at FF over 4 ps), and at
+# partition input pins up to 7.8 ps worse. Each repair pads hold to 5 ps,
+# and the partition inputs get hold cells of their own up to 8 ps.
+set hold_margin 5
 set partition_input_margin 8
 
 # Hold repair alone may use the kit's hold cells, which the xp pattern of

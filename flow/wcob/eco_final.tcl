@@ -111,6 +111,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_hold $hold_margin
 pad_partition_inputs $partition_input_margin {func fast shift shift_fast}
+
+# distant loads
+# A net can reach one load far from the others and break the slew limit
+# there. In the layout of commit 08f60fc a scan enable branch had 12 loads
+# within 25 um of its driver and one 160 um away, which read 381 ps against
+# 320. Such a load gets a repeater of its own halfway along, which splits
+# the long wire in two. A buffer beside the driver still read 345 ps. Nets
+# on a port are left to the port's own buffers and the test_mode tree above.
+with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+set block [ord::get_db_block]
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [llength [[$iterm getNet] getBTerms]]} continue
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { lassign [pin_centre $driver] from_x from_y }
+    }
+    lassign [pin_centre $iterm] to_x to_y
+    set x [expr {($from_x + $to_x) / 2.0}]
+    set y [expr {($from_y + $to_y) / 2.0}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [escape_name $name]] \
+        -location [list $x $y] -buffer_name distant_load -net_name distant_load
+    puts [format "distant load: %s gets a repeater at (%.1f, %.1f)" $name $x $y]
+}
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
