@@ -4,7 +4,7 @@ Cells by class and hold cells by endpoint
 The requirements estimate Cuphea-WCOB at about 122,000 cells, with four
 link partitions of about 26,000 and a top of about 18,000. This record
 counts what the layout of commit 9cd2ce7 holds at each stage, before the
-hold rework, and what the layout of commit 08f60fc holds after it (the
+hold rework, and what the layout of commit ac6af92 holds after it (the
 last section). The counts come from ``scripts/cell_classes.tcl``, run on the
 stage databases of both levels with the commands of ``make report-cells``
 (which ``make reports`` now includes). A cell counts as synthesized when
@@ -124,15 +124,17 @@ links, 7,174 are crossings, 50 feed SRAMs and 1,203 are other.
 After the hold rework
 ---------------------
 
-The layout of commit 08f60fc, built by the whole sign-off run of that
+The layout of commit ac6af92, built by the whole sign-off run of that
 commit from a clean checkout, stitches the scan chains again by clock leaf,
-pads hold to the measured gap to sign-off (4 ps, 8 ps at the partitions'
-inputs), uses the kit's hold cells, repairs only the ends that miss the
-margin, and balances the partition trunk to the top registers that take
-the partitions' outputs, on global routes (runs/wcob_link/clock_tree.rst,
-runs/wcob/clock_tree.rst). The counts below come from the same script,
-with its one change since, which knows the hold cells that the top's ECO
-puts at the partitions' inputs.
+pads hold to the measured gap to sign-off (4 ps in the partition, 5 ps at
+the top, 8 ps at the partitions' inputs), uses the kit's hold cells,
+repairs only the ends that miss the margin, and balances the partition
+trunk to the top registers that take the partitions' outputs, on global
+routes (runs/wcob_link/clock_tree.rst, runs/wcob/clock_tree.rst). The
+partition's layout is the same as that of commit 08f60fc. The counts below
+come from the same script, with its two changes since, which know the
+cells that the top's second ECO round adds at the partitions' inputs and
+at distant loads.
 
 Partition ``wcob_link``, placed as before (14,083 cells):
 
@@ -153,53 +155,59 @@ filler and decap            0        0         61,267
 
 Top ``wcob``:
 
-=========================== ======== ======== ========= ========= ========
-class                       3_place  4_cts    5_route   6_repair  final
-=========================== ======== ======== ========= ========= ========
-synthesized logic           30,857   30,710   30,706    30,706    30,706
-synthesized registers       15,003   15,003   15,003    15,003    15,003
-clock gates                 44       44       44        44        44
-clock tree buffers          0        834      834       835       835
-port buffers                0        1,797    1,797     1,797     1,797
-design and timing repair    24,505   22,552   22,555    22,555    22,561
-hold cells                  1        76       364       381       393
-cells                       70,410   71,016   71,303    71,321    71,339
-tap cells                   7,103    7,103    7,103     7,103     7,103
-filler and decap            0        0        150,847   150,849   150,858
-=========================== ======== ======== ========= ========= ========
+=========================== ======== ======== ========= ========= ======== ========
+class                       3_place  4_cts    5_route   6_repair  6_eco    final
+=========================== ======== ======== ========= ========= ======== ========
+synthesized logic           30,857   30,710   30,705    30,705    30,705   30,705
+synthesized registers       15,003   15,003   15,003    15,003    15,003   15,003
+clock gates                 44       44       44        44        44       44
+clock tree buffers          0        834      834       835       835      835
+port buffers                0        1,797    1,797     1,797     1,797    1,797
+design and timing repair    24,505   22,552   22,556    22,556    22,564   22,564
+hold cells                  1        82       173       236       667      667
+cells                       70,410   71,022   71,112    71,176    71,615   71,615
+tap cells                   7,103    7,103    7,103     7,103     7,103    7,103
+filler and decap            0        0        150,923   150,956   151,230  151,230
+=========================== ======== ======== ========= ========= ======== ========
 
-Hold cells by kind of endpoint, before (9cd2ce7) and after (08f60fc), in
+Hold cells by kind of endpoint, before (9cd2ce7) and after (ac6af92), in
 the final layouts:
 
 ========================== ========= ========= ========= =========
 kind                       link      link      top       top
-                           9cd2ce7   08f60fc   9cd2ce7   08f60fc
+                           9cd2ce7   ac6af92   9cd2ce7   ac6af92
 ========================== ========= ========= ========= =========
-scan-in link               3,404     15        20,471    110
-SRAM input                 0         0         50        0
-crossing between trees     287       51        6,026     226
-other                      4         5         1,187     57
-hold cells                 3,695     71        27,734    393
+scan-in link               3,404     15        20,471    88
+SRAM input                 0         0         50        1
+crossing between trees     287       51        6,026     570
+other                      4         5         1,187     8
+hold cells                 3,695     71        27,734    667
 ========================== ========= ========= ========= =========
 
-52 of the top's 110 scan-in cells feed a partition's ``scan_in`` pin from
-the top's chain ports, and the crossings at the top are paths from the
-trunk into the register tree (211) and back (15).
+53 of the top's 88 scan-in cells feed a partition's ``scan_in`` pin from
+the top's chain ports. 431 of the top's hold cells come from the second
+ECO round, the first to time shift mode, and the crossings from the
+partitions' outputs into the top's registers grow by 431 there, so these
+are shift-mode paths that the first round, timing func alone, did not see.
+The balance sets the ``core_clk`` trunk, and the ``scan_clk`` trunk beside
+it takes the same delay buffers, but its arrival against the top's
+registers in shift mode is not balanced on its own. The layout of commit
+08f60fc, with a 4 ps margin at the top, ended with 393 hold cells.
 
 =========================== ============ ============== ========= ==========
-cells, commit 08f60fc       partition    4 partitions   top       block
+cells, commit ac6af92       partition    4 partitions   top       block
 =========================== ============ ============== ========= ==========
-synthesized                 13,316       53,264         45,753    99,017
-clock tree, ports, repair   1,977        7,908          25,193    33,101
-hold cells                  71           284            393       677
-in the final layout         15,364       61,456         71,339    132,795
+synthesized                 13,316       53,264         45,752    99,016
+clock tree, ports, repair   1,977        7,908          25,196    33,104
+hold cells                  71           284            667       951
+in the final layout         15,364       61,456         71,615    133,071
 requirements' estimate      26,000       104,000        18,000    122,000
 =========================== ============ ============== ========= ==========
 
-The block now holds 132,795 cells, 1.09 times the requirements' figure,
-against 175,125 before. Hold cells fell from 42,514 to 677. The top's
+The block now holds 133,071 cells, 1.09 times the requirements' figure,
+against 175,125 before. Hold cells fell from 42,514 to 951. The top's
 largest class after its logic and registers is design and timing repair
-(22,561 cells). It comes from the placement stage's repair (24,505 cells
+(22,564 cells). It comes from the placement stage's repair (24,505 cells
 there), which this rework did not touch, and which cells or nets it serves
 was not looked at.
 

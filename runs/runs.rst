@@ -44,6 +44,9 @@ P20 wcob      sign-off, stopped  not timed    not timed n/a      n/a      0     
 P21 wcob      ECO, final         +49.6 ps     0         +13.1 ps n/a      0      46,467 um2, 62 %  after 2fdcba3, 4 ps margin
 L7  wcob_link sign-off, PASS     +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   commit 08f60fc, clean checkout
 P22 wcob      ECO, final         +32.0 ps     0         +4.5 ps  n/a      0      46,087 um2, 61 %  commit 08f60fc, clean checkout
+P23 wcob      sign-off, stopped  not timed    not timed n/a      n/a      0      46,087 um2, 61 %  commit 08f60fc, one slew miss
+L8  wcob_link sign-off, PASS     +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   commit ac6af92, clean checkout
+P24 wcob      ECO, final         +29.3 ps     0         +5.2 ps  n/a      0      46,099 um2, 61 %  commit ac6af92, clean checkout
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -65,14 +68,18 @@ two late clock sinks, which broke both registers in P16
 is every check of the sign-off command but the timing audit on that layout
 (runs/wcob/signoff5.rst).
 
-L6 to P22 follow the hold rework (runs/wcob_link/clock_tree.rst,
+L6 to P25 follow the hold rework (runs/wcob_link/clock_tree.rst,
 runs/wcob/clock_tree.rst). L6 is a whole partition run that failed only
 its record of the changed figures. P19 to P21 were built from the working
 tree after commit 2fdcba3 with the tree stage's balance on global routes.
 P19 padded hold to 8 ps everywhere, and its sign-off run (P20) was stopped
 after equivalence failed on 120 registers, because the new chain order had
 moved a repair buffer that also fed logic. P21 padded to 4 ps and showed
-the layout tool's own padding of narrow ends. L7 and P22 come from the
-whole sign-off run of commit 08f60fc from a clean checkout
-(runs/wcob/signoff6.rst). Flow figures of P19 to P22 are the flow's own
-extraction, and their area is the layout tool's rounded utilization.
+the layout tool's own padding of narrow ends. L7 to P23 come from the
+whole sign-off run of commit 08f60fc from a clean checkout, which was
+stopped during the top's sign-off once the flow's own report showed a
+scan enable pin over the slew limit. L8 to P25 are the whole run of commit
+ac6af92 from a clean checkout, whose partition came out the same as that
+of 08f60fc (runs/wcob/signoff6.rst). Flow figures of P19 to P24 are the
+flow's own extraction, and their area is the layout tool's rounded
+utilization.

@@ -43,27 +43,28 @@ routes: on global routes the partitions came that much early, and the
 routing stage's repair put 3,131 hold cells on their outputs. The target is
 now the mean of the skid registers (``receiver_clock_arrival``), and the
 balance runs on global routes at the tree stage and again at the routing
-stage, before any repair. It took 8 delay buffers on the register tree's
-root where 9cd2ce7 had 14, and the trunks needed none where 9cd2ce7 had 6.
+stage, before any repair. In the layout of commit ac6af92 it took 8 delay
+buffers on the register tree's root where 9cd2ce7 had 14, and the trunks
+needed none where 9cd2ce7 had 6.
 
 Figures of the flow's reports (``*.timing.txt``) on the layout of commit
-08f60fc, and of 9cd2ce7 for comparison, in ps:
+ac6af92, and of 9cd2ce7 for comparison, in ps:
 
 =================================== =================== ===================
-figure                              9cd2ce7             08f60fc
+figure                              9cd2ce7             ac6af92
 =================================== =================== ===================
 top registers at the tree, SS       525 to 572          408 to 441
-top registers, final, SS            522 to 557          423 to 479
-top registers, final, FF            298 to 336          243 to 286
-partition pins, final, SS           298 to 301          231 to 233
-partition registers, final, SS      530 to 533          437 to 439
-core_clk setup at SS, final         +52.5               +32.0
-core_clk hold at FF, final          +13.1               +4.5
+top registers, final, SS            522 to 557          422 to 501
+top registers, final, FF            298 to 336          243 to 296
+partition pins, final, SS           298 to 301          232 to 234
+partition registers, final, SS      530 to 533          438 to 440
+core_clk setup at SS, final         +52.5               +29.3
+core_clk hold at FF, final          +13.1               +5.8
 =================================== =================== ===================
 
 The partition's own tree is 26 ps shorter at SS (206 ps against 232), and
-the top's insertion falls by 78 ps at SS. The project's clock report gives
-insertion and skew through the hierarchy.
+the top's latest register comes 56 ps earlier at SS. The project's clock
+report gives insertion and skew through the hierarchy.
 
 Hold cells
 ----------
@@ -71,22 +72,35 @@ Hold cells
 Hold cells on the top by stage (``scripts/cell_classes.tcl``):
 
 ================ ========= =========
-stage            9cd2ce7   08f60fc
+stage            9cd2ce7   ac6af92
 ================ ========= =========
-tree             15,732    76
-routed           18,863    364
-first ECO        22,740    381
-final            27,734    393
+tree             15,732    82
+routed           18,863    173
+first ECO        22,740    236
+final            27,734    667
 ================ ========= =========
 
-Every repair pads hold to 4 ps, and the partitions' inputs, where sign-off
-read hold up to 7.8 ps worse than the flow in the layout of 9cd2ce7, get
-cells of their own up to 8 ps (three in this layout). On the way, a layout
-with an 8 ps margin everywhere (run P19) still had 6,571 hold cells, and one
-with 4 ps (P21) had 4,736 in its second ECO round alone, where no end missed
-the margin: the layout tool pads ends that meet hold narrowly unless told
-otherwise (``tools/README.rst``).
+Every repair pads hold to 5 ps, the largest gap measured at a register
+between the flow's extraction and sign-off's on the layouts of 9cd2ce7
+(4.0 ps) and 08f60fc (4.4 ps), and the partitions' inputs, where the gap
+reached 7.8 ps, get cells of their own up to 8 ps (none were needed in
+this layout). On the way, a layout with an 8 ps margin everywhere (run P19)
+still had 6,571 hold cells, and one with 4 ps (P21) had 4,736 in its second
+ECO round alone, where no end missed the margin: the layout tool pads ends
+that meet hold narrowly unless told otherwise (``tools/README.rst``). With
+that padding off and a 4 ps margin the layout of 08f60fc had 393.
 
-The routing stage still repairs hold while it repairs setup, and 288 of
-the 393 cells come from there, most of them on crossings from the trunk
-into the register tree that global routes read a few ps short.
+The second ECO round, the first to time shift mode, adds 431 of the 667,
+on paths from the partitions' outputs into the top's registers. The
+``scan_clk`` trunk takes the same delay buffers as the ``core_clk`` trunk,
+and is not balanced against the top's registers in shift mode on its own.
+
+Distant loads
+-------------
+
+The whole run of commit 08f60fc left one scan enable branch over the slew
+limit: 12 loads within 25 um of their driver and one flop 160 um away,
+which read 381 ps against 320. The second ECO round now gives each such
+load a repeater halfway along its wire (a buffer beside the driver still
+read 345 ps). Two flops got one in this layout, and the flow reads no pin
+over its limit.
