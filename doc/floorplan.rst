@@ -249,6 +249,15 @@ gets a leaf buffer of its own beside its clock pin, fed from the net above
 the nearest register leaf, so it is clocked within about 20 ps of the
 registers around it.
 
+Hold repair pads each end to a margin over zero that covers the gap
+between the flow's own extraction and sign-off's, measured end by end on
+routed layouts: 4 ps in the partition (the gap was at most 3.8 ps), 5 ps
+at the top (at most 4.4 ps at a register), and 8 ps at the partitions'
+input pins in the top (up to 7.8 ps). The layout tool would otherwise also
+pad ends that meet the margin narrowly, which the hooks in ``tools/`` turn
+off. Hold repair may use the kit's hold cells (HB1xp67 to HB4xp67), which
+the dont-use list keeps from every other step.
+
 Each ``rx_clk<N>`` pin is in the middle of its lane's quarter of the north
 edge, and its tree stays in that column (350 ps insertion, 80 ps skew). The
 placer keeps each lane in its own column without a fence: in the first
