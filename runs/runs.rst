@@ -47,6 +47,7 @@ P22 wcob      ECO, final         +32.0 ps     0         +4.5 ps  n/a      0     
 P23 wcob      sign-off, stopped  not timed    not timed n/a      n/a      0      46,087 um2, 61 %  commit 08f60fc, one slew miss
 L8  wcob_link sign-off, PASS     +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   commit ac6af92, clean checkout
 P24 wcob      ECO, final         +29.3 ps     0         +5.2 ps  n/a      0      46,099 um2, 61 %  commit ac6af92, clean checkout
+P25 wcob      sign-off, PASS     +41.2 ps     0         +4.7 ps  n/a      0      46,099 um2, 61 %  commit ac6af92, clean checkout
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.

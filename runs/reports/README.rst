@@ -1,11 +1,15 @@
 Report copies
 =============
 
-These are copies of the project's own reports (``make -k reports``,
-``make report-grid`` and ``make latency``, whose scripts ``doc/reports.rst``
-describes). The timing, clock, Gray-bus and Vt reports were written on the
-routed partition of commit 28d2ff0 (rebuilt unchanged on commit a46caea),
-with the parasitics of its whole sign-off run, and the routed top of commit
-9cd2ce7, which the reports extracted themselves with the platform's rules. The grid report read the top's floorplan of
-commit f6c8f83, and the latency report the RTL. Each file names the
-database and parasitics it read. Every report passes.
+These are copies of the project's own reports, written by the whole run
+``make signoff`` of commit ac6af92 from a clean checkout
+(runs/wcob/signoff6.rst): the clock, flat timing, Gray-bus, Vt and cell
+reports of ``make -k reports``, and the latency report of ``make latency``.
+``doc/reports.rst`` describes their scripts. The timing reports read both
+levels' routed netlists with the parasitics of that run's sign-off. Each
+file names the database and parasitics it read, and every report passes.
+The two cell reports are those of the final databases, and the run wrote
+one for every stage.
+
+``grid_drop.rpt`` is older. It compared grids on the top's floorplan of
+commit f6c8f83 (``make report-grid``), whose grid the later layouts keep.

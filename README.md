@@ -11,60 +11,64 @@ under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
-**Status.** Not signed off as a whole. The link partition `wcob_link` passes
-every check of the sign-off command (SIGNOFF PASS, on its layout rebuilt
-from a clean folder and recorded at commit a46caea). The top `wcob` is
-placed, clocked, routed without a router violation and streamed to GDS. On
-its final layout (commit 9cd2ce7) every check of the sign-off command
-except the timing audit (sdc, constrained, exceptions and clocks) was run at
-once, and all of them pass: function, equivalence, gate-level simulation,
-power, IR drop, electrical, slack in both modes at every corner, routing,
-DRC and LVS. The timing audit alone takes close to three hours at the top.
-It passed in both modes in the last whole run (commit dc9cb9f,
-`runs/wcob/signoff4.rst`), which read a layout in which an ECO had moved two
-registers onto gated clocks. Equivalence caught that, and the final layout
-mends it. No single whole run has judged the final layout. The RTL is
-frozen at commit dc79859: from there on an RTL change needs a reason from a
-report, a review finding or a failing test.
+**Status.** Signed off at both levels. One `make signoff` from a clean
+checkout of commit ac6af92 built both levels from RTL to GDS and gave
+SIGNOFF PASS on `wcob_link` and on `wcob`, and every project script in it
+passed (`runs/wcob/signoff6.rst`). That commit carries the hold rework: scan
+chains stitched by clock leaf, hold margins from the measured gap to the
+sign-off timing, and the partition trunk balanced to the registers that
+take the partitions' outputs. Hold cells fell from 42,514 to 951 over the
+block (`runs/cells.rst`). The commits after ac6af92 change only records,
+documents and comments, and none of them changes the RTL, the testbench,
+the constraints, the scripts or the layout flow. The RTL is frozen at commit
+dc79859: from there on an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 | closed | open |
 |---|---|
-| specification, interface, review record, protocol models | one whole top sign-off run on the final layout (its checks passed in two runs: all but the timing audit on it, the audit on the layout before) |
-| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | |
-| partition layout and sign-off (SIGNOFF PASS), hand-off views per corner | the limits' planned cell counts differ from the requirements' |
-| top layout: every sign-off check but the timing audit passes on the final layout, and the audit passed on the one before | |
-| top port buffers, IR drop (1.86%), core_clk skew through the hierarchy (35.8 ps) | |
-| Gray-bus, latency, Vt, clock and floorplan reports, flat timing | |
+| specification, interface, review record, protocol models | release 1.0: `signoff run --release` on both levels and the release notes have not been run or written |
+| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | shift mode still needs 431 hold cells at the top on the partitions' outputs, because the scan_clk trunk is not balanced on its own |
+| partition and top layout, SIGNOFF PASS on both in one whole run from a clean checkout (commit ac6af92) | |
+| hold cells fixed at their cause (951 over the block, 42,514 before), cells accounted by class | |
+| hand-off views (`make handoff`), read back into a fresh session | |
+| Gray-bus (all 32 buses), latency, Vt, clock, cell and floorplan reports, flat timing | |
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run on the layout of
-commit 28d2ff0, rebuilt unchanged and recorded at commit a46caea. The top's
-sign-off figures come from the run of every check but the timing audit on
-commit 9cd2ce7 (`runs/wcob/signoff5.rst`). The clock, flat timing, Gray-bus
-and Vt figures come from the project's reports on the same layouts, copied
-under `runs/reports/`.
+Every figure here comes from the whole run of commit ac6af92 from a clean
+checkout: the sign-off command's reports for both levels
+(`runs/signoff.csv`) and the project's reports that the same run wrote,
+copied under `runs/reports/`.
 
 | target | limit | wcob_link | wcob |
 |---|---|---|---|
-| core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +65.9 ps | +66.3 ps |
-| hold at SS and FF, both modes | 8 ps uncertainty | +6.1 ps | +14.2 ps in func, +4.8 ps in shift, at FF |
-| flat timing across the hierarchy | 941 ps | | +50.0 ps setup at SS, +6.6 ps hold at FF, +65.4 ps hold across the partition pins |
+| sign-off command, whole run | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +63.0 ps | +41.2 ps |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps at FF | +4.7 ps at FF in both modes |
+| flat timing across the hierarchy | 941 ps | | +40.7 ps setup at SS, +3.8 ps hold at FF, +33.2 ps hold across the partition pins |
 | throughput, all home ports ready | at least 1,150 stores per 1,000 cycles | 1,167 (workload run) | same bench |
 | lane-to-core latency | 2 rx + 8 core cycles (10.73 ns) | 5.36 ns worst | |
-| Gray bus, each bit | 600 ps | 141.9 ps worst (all 32 buses) | |
-| Gray bus, spread of a bus | 300 ps | 24.5 ps worst | |
-| rx_clk insertion and skew | 350 ps, 80 ps | 250.6 ps, 5.6 ps | |
-| core_clk insertion and skew through the hierarchy | 595 ps, 100 ps | | 571.3 ps, 35.8 ps at SS (40.3 ps at FF) |
-| partition core_clk pins | about 20 ps apart | | 3.1 ps |
-| partition utilization | 58% | sized at 58%, 59.7% placed, 69.3% with hold and port buffers | |
-| top channels | 12 um at most | | 9.5 um between partitions, 11.85 um band, 12.0 um SRAM channels |
+| Gray bus, each bit | 600 ps | | 149.8 ps worst, all 32 buses |
+| Gray bus, spread of a bus | 300 ps | | 30.4 ps worst |
+| rx_clk insertion and skew | 350 ps, 80 ps | 210.2 ps, 6.3 ps at SS | |
+| core_clk insertion and skew through the hierarchy | 595 ps, 100 ps | | 518.3 ps, 83.4 ps at SS (305.9 ps, 56.8 ps at FF) |
+| partition core_clk pins | about 20 ps apart | | 1.1 ps |
+| partition utilization | 58% | sized at 58%, 63.7% with clock, port and hold cells | |
+| outline | 4,940 to 5,240 um2, 75,600 to 80,300 um2 | 5,089 um2 | 77,971 um2 |
 | routing layers | M1 to M6 partition, M7 top, M8 and M9 power | M2 to M6 | M2 to M7, mesh on M8 and M9 |
-| SLVT share | 32% of cells at most | 1.4% | 6.4% |
-| static IR drop | 0.75% partition, 2.25% top | 0.24% | 1.86% VDD, 1.40% VSS |
+| SLVT share | 32% of cells at most | 2.0% | 7.8% |
+| static IR drop | 0.75% partition, 2.25% top | 0.25% | 1.85% VDD, 1.40% VSS |
+| power on the workload | | 5.70 mW | 143.4 mW, of which 115.1 mW in SRAMs and partitions |
 | DRC, LVS, router | no marker beyond a stock block's | clean | clean |
-| buffer at every switching port, slew on every net | Liberty's | met | met (worst slew 0.235 ns against 0.32) |
-| cells (planned) | 26,000 per partition, 18,000 top | 13,355 synthesized, 18,979 placed | 46,260 synthesized, 99,209 placed |
+| buffer at every switching port, slew on every net | Liberty's | met | met |
+| cells | planned 13,400 and 46,300 synthesized; the requirements estimate 26,000 and 18,000 | 13,365 synthesized, 15,364 placed, 71 hold cells | 46,260 synthesized, 71,615 placed, 667 hold cells |
+
+The cell counts by class and the block total (133,071 cells against the
+requirements' 122,000) are in `runs/cells.rst`. The sign-off figures are
+the run's own (`runs/signoff.csv`, written by `--record`); the flat timing,
+clock, Gray-bus, latency, Vt and cell figures come from the project's
+reports of the same run, and the reports name the commit as ac6af92 with
+uncommitted changes, which were the run's own `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -86,7 +90,7 @@ targets:
 | `make link`, `make top` | synthesis, floorplan and placement of a level, with its checks |
 | `make model` | the two Murphi protocol models (needs `apt-get install rumur`), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's reports |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's reports and checks, and `make handoff`; 3 hours 19 minutes with eight threads for commit ac6af92, most of it the top's timing audit |
 | `make handoff` | the views of both levels from their final layouts, with the Gray-bus, clock and latency reports and a manifest, in `build/handoff/`, and a read-back check of the top's abstract and timing models |
 
 The project needs the sign-off command `signoff` (version 1.6d) and the
