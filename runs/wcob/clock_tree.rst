@@ -63,8 +63,31 @@ core_clk hold at FF, final          +13.1               +5.8
 =================================== =================== ===================
 
 The partition's own tree is 26 ps shorter at SS (206 ps against 232), and
-the top's latest register comes 56 ps earlier at SS. The project's clock
-report gives insertion and skew through the hierarchy.
+the top's latest register comes 56 ps earlier at SS.
+
+The project's clock report reads ``core_clk`` through the hierarchy, both
+netlists flat with the sign-off parasitics (``runs/reports/``, and the
+copies of commit 1d0238b for 9cd2ce7):
+
+======= ================= ================= =============
+corner  figure            9cd2ce7           ac6af92
+======= ================= ================= =============
+SS      insertion         571.3 ps          518.3 ps
+SS      skew              35.8 ps           83.4 ps
+FF      insertion         344.8 ps          305.9 ps
+FF      skew              40.3 ps           56.8 ps
+======= ================= ================= =============
+
+Both limits (595 ps and 100 ps) stay met. Insertion falls by 53 ps at SS,
+but skew more than doubles, and all of it is in the top's own register
+tree (434.9 to 518.3 ps at SS), while each partition's registers stay
+within 8.4 ps and sit near the top's mean. The top's placement and tree
+differ from those of 9cd2ce7. In the layout of P19 the latest registers
+hung on gated branches of the link FIFOs and the skid logic, 45 to 65 ps
+over the mean, and the ECO's move of late registers, which took whole
+leaves of them there, now only takes a leaf with one or two. Which
+registers are latest in this layout, and why the tree spreads wider, was
+not looked at.
 
 Hold cells
 ----------
