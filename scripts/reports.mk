@@ -3,7 +3,7 @@
 REPORT_SCRATCH := build/reports_scratch
 
 .PHONY: reports report-views-link report-views-top report-gray report-clock report-flat report-vt report-cases \
-	report-grid bump-sources report-cells report-cells-case
+	report-grid bump-sources report-cells report-cells-case report-paths report-repair
 
 reports: report-gray report-clock report-flat report-vt report-cells
 
@@ -39,6 +39,21 @@ report-flat: report-views-link report-views-top
 		rm -f build/reports/flat_timing_$$corner.rpt; \
 		CORNER=$$corner $(call report_run,scripts/flat_timing.tcl,build/reports/flat_timing_$$corner.rpt,$(REPORT_SCRATCH)/flat_timing_$$corner.log); \
 	done; exit $$status
+
+# The worst setup paths and the earliest and latest core_clk sinks at SS. It
+# judges nothing, so it stays out of the reports target.
+report-paths: report-views-link report-views-top
+	rm -f build/reports/paths_slow.rpt
+	status=0; CORNER=slow $(call report_run,scripts/path_report.tcl,build/reports/paths_slow.rpt,$(REPORT_SCRATCH)/paths_slow.log); \
+	exit $$status
+
+# The top's design and timing repair cells by the step that added them, by
+# cell and by what their nets serve. Not judged either.
+report-repair:
+	mkdir -p build/reports $(REPORT_SCRATCH)
+	rm -f build/reports/repair_wcob.rpt
+	status=0; $(call report_run,scripts/repair_classes.tcl,build/reports/repair_wcob.rpt,$(REPORT_SCRATCH)/repair_wcob.log); \
+	exit $$status
 
 report-vt:
 	status=0; for level in wcob_link wcob; do \
