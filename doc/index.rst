@@ -20,4 +20,6 @@ document                                                 contents
                                                          guarantee
 `Timing and floorplan reports <reports.rst>`_            the Gray-bus, clock, flat-timing and threshold reports that
                                                          the sign-off command does not make
+`Cuphea-WCOB release 1.0 <release.rst>`_                 the release commit, its sign-off, figures, open items and
+                                                         what was not run
 ======================================================== ===============================================================

@@ -327,14 +327,14 @@ them is timed with a 10% derate, and every figure that rests on them is an
 estimate. Their powers above are estimates too.
 
 Both levels passed every check of the sign-off command in the whole run
-of commit ac6af92 (SIGNOFF PASS, ``runs/wcob/signoff6.rst``). The top drew
+of commit ac6af92 (SIGNOFF PASS, ``runs/wcob/signoff6.rst``), and again at
+the release bars on the same databases (``runs/release.rst``). The top drew
 143.4 mW on the workload, 115.1 mW of it in the SRAMs and partitions, and
 its static drop was 1.85% on ``VDD`` (13.0 mV) and 1.40% on ``VSS``.
 
 ============================================ ==========================================================
 item                                         figure
 ============================================ ==========================================================
-release 1.0                                  ``signoff run --release`` has not been run on either level
 shift-mode hold at the partition outputs     431 of the top's 667 hold cells pad paths from the
                                              partitions into the top's registers in shift mode,
                                              because the ``scan_clk`` trunk is not balanced on its own
@@ -342,4 +342,7 @@ cell counts against the requirements'        13,365 synthesized cells per partit
 estimates                                    top, against about 26,000 and 18,000; the block holds
                                              133,071 placed cells against about 122,000
                                              (``runs/cells.rst``)
+``core_clk`` skew through the hierarchy      83.4 ps at SS, of which one leaf buffer in the channel
+                                             between bank 2's SRAMs adds 32.6 ps (50.8 ps without
+                                             its 14 registers, ``runs/wcob/timing_paths.rst``)
 ============================================ ==========================================================

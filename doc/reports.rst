@@ -33,7 +33,16 @@ report-cells      ``cells_<level>_<stage>.rpt``                  every stage dat
 report-cases      ``build/reports_scratch/case_*.rpt``           bad inputs, each of which must fail
 report-cells-case ``build/reports_scratch/case_cells_*.rpt``     a bad input, which must fail
 latency           ``latency.rpt``                                the partition's RTL, simulated
+report-paths      ``paths_slow.rpt``                             the top with the partition's model,
+                                                                 then the top flat
+report-repair     ``repair_wcob.rpt``                            the top's database, placed netlist
+                                                                 and placement log
 ================= ============================================== ===================================
+
+The last two judge nothing and are not part of ``make reports``. Their
+verdict line only says that the script ran to its end. They list the worst
+setup paths and the earliest and latest ``core_clk`` sinks with their clock
+branches, and count the top's repair cells by the step that added them.
 
 Every report begins with the layouts, netlists and parasitics it used, and
 ends with a verdict line. Lines judged against a limit start or end with

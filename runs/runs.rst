@@ -48,6 +48,8 @@ P23 wcob      sign-off, stopped  not timed    not timed n/a      n/a      0     
 L8  wcob_link sign-off, PASS     +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   commit ac6af92, clean checkout
 P24 wcob      ECO, final         +29.3 ps     0         +5.2 ps  n/a      0      46,099 um2, 61 %  commit ac6af92, clean checkout
 P25 wcob      sign-off, PASS     +41.2 ps     0         +4.7 ps  n/a      0      46,099 um2, 61 %  commit ac6af92, clean checkout
+L9  wcob_link release, PASS      +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   layout of L8, commit fbdaddd
+P26 wcob      release, PASS      +41.2 ps     0         +4.7 ps  n/a      0      46,099 um2, 61 %  layout of P25, commit fbdaddd
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -84,3 +86,7 @@ ac6af92 from a clean checkout, whose partition came out the same as that
 of 08f60fc (runs/wcob/signoff6.rst). Flow figures of P19 to P24 are the
 flow's own extraction, and their area is the layout tool's rounded
 utilization.
+
+L9 and P26 are the release bars (``signoff run --release``) on the
+databases of L8 and P25, from a checkout of commit fbdaddd, whose flow,
+constraints, RTL and testbench are those of ac6af92 (runs/release.rst).

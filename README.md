@@ -11,38 +11,20 @@ under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
-**Status.** Signed off at both levels. One `make signoff` from a clean
-checkout of commit ac6af92 built both levels from RTL to GDS and gave
-SIGNOFF PASS on `wcob_link` and on `wcob`, and every project script in it
-passed (`runs/wcob/signoff6.rst`). That commit carries the hold rework: scan
-chains stitched by clock leaf, hold margins from the measured gap to the
-sign-off timing, and the partition trunk balanced to the registers that
-take the partitions' outputs. Hold cells fell from 42,514 to 951 over the
-block (`runs/cells.rst`). The commits after ac6af92 change only records,
-documents and comments, and none of them changes the RTL, the testbench,
-the constraints, the scripts or the layout flow. The RTL is frozen at commit
-dc79859: from there on an RTL change needs a reason from a report, a review
-finding or a failing test.
-
-| closed | open |
-|---|---|
-| specification, interface, review record, protocol models | release 1.0: `signoff run --release` on both levels and the release notes have not been run or written |
-| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | shift mode still needs 431 hold cells at the top on the partitions' outputs, because the scan_clk trunk is not balanced on its own |
-| partition and top layout, SIGNOFF PASS on both in one whole run from a clean checkout (commit ac6af92) | |
-| hold cells fixed at their cause (951 over the block, 42,514 before), cells accounted by class | |
-| hand-off views (`make handoff`), read back into a fresh session | |
-| Gray-bus (all 32 buses), latency, Vt, clock, cell and floorplan reports, flat timing | |
-
 ## Targets and results
 
-Every figure here comes from the whole run of commit ac6af92 from a clean
-checkout: the sign-off command's reports for both levels
-(`runs/signoff.csv`) and the project's reports that the same run wrote,
-copied under `runs/reports/`.
+Release 1.0. The sign-off figures are those of the release run
+(`signoff run --release` on both levels from a checkout of commit fbdaddd,
+`runs/release.rst`). It judged the databases of the whole run of commit
+ac6af92 from a clean checkout, and every figure came out the same as in
+that run's `runs/signoff.csv`. The flat
+timing, clock, Gray-bus, latency, Vt and cell figures come from the
+project's reports of the whole run, copied under `runs/reports/`.
 
 | target | limit | wcob_link | wcob |
 |---|---|---|---|
-| sign-off command, whole run | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| sign-off command, release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
+| sign-off command, whole run of ac6af92 | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
 | core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +63.0 ps | +41.2 ps |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps at FF | +4.7 ps at FF in both modes |
 | flat timing across the hierarchy | 941 ps | | +40.7 ps setup at SS, +3.8 ps hold at FF, +33.2 ps hold across the partition pins |
@@ -64,11 +46,31 @@ copied under `runs/reports/`.
 | cells | planned 13,400 and 46,300 synthesized; the requirements estimate 26,000 and 18,000 | 13,365 synthesized, 15,364 placed, 71 hold cells | 46,260 synthesized, 71,615 placed, 667 hold cells |
 
 The cell counts by class and the block total (133,071 cells against the
-requirements' 122,000) are in `runs/cells.rst`. The sign-off figures are
-the run's own (`runs/signoff.csv`, written by `--record`); the flat timing,
-clock, Gray-bus, latency, Vt and cell figures come from the project's
-reports of the same run, and the reports name the commit as ac6af92 with
-uncommitted changes, which were the run's own `runs/signoff.csv`.
+requirements' 122,000) are in `runs/cells.rst`. The reports name the
+commit as ac6af92 with uncommitted changes, which were the whole run's own
+`runs/signoff.csv`.
+
+## Status
+
+Release 1.0, signed off at both levels. One `make signoff` from a clean
+checkout of commit ac6af92 built both levels from RTL to GDS, gave SIGNOFF
+PASS on `wcob_link` and `wcob`, passed every project script and built the
+hand-off views (`runs/wcob/signoff6.rst`). The release bars then gave
+SIGNOFF PASS on both levels on the same databases (`runs/release.rst`), and
+the release notes are `doc/release.rst`. The commits after ac6af92 change
+records, documents, comments and two analysis reports only, and none of
+them changes the RTL, the testbench, the constraints or the layout flow.
+The RTL is frozen at commit dc79859: from there on an RTL change needs a
+reason from a report, a review finding or a failing test.
+
+| closed | open |
+|---|---|
+| specification, interface, review record, protocol models | shift mode needs 431 hold cells at the top on the partitions' outputs, because the scan_clk trunk is not balanced on its own |
+| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | one clock leaf in an SRAM channel sets the top's core_clk skew (83.4 ps, 50.8 ps without it) |
+| partition and top layout, SIGNOFF PASS on both in one whole run from a clean checkout (commit ac6af92), and at the release bars | three quarters of the top's 22,564 repair cells come from the repair inside global placement, which keeps them |
+| hold cells fixed at their cause (951 over the block, 42,514 before), cells accounted by class | the block holds 133,071 cells against the requirements' estimate of 122,000 |
+| hand-off views (`make handoff`), read back into a fresh session | the SRAMs have only a typical timing view, timed with a 10% derate |
+| Gray-bus (all 32 buses), latency, Vt, clock, cell and floorplan reports, flat timing, release notes | |
 
 ## Building and testing
 
@@ -91,6 +93,7 @@ targets:
 | `make model` | the two Murphi protocol models (needs `apt-get install rumur`), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's reports and checks, and `make handoff`; 3 hours 19 minutes with eight threads for commit ac6af92, most of it the top's timing audit |
+| `make report-paths`, `make report-repair` | the top's worst setup paths, earliest and latest core_clk sinks, and repair cells by the step that added them (analysis, not judged) |
 | `make handoff` | the views of both levels from their final layouts, with the Gray-bus, clock and latency reports and a manifest, in `build/handoff/`, and a read-back check of the top's abstract and timing models |
 
 The project needs the sign-off command `signoff` (version 1.6d) and the
