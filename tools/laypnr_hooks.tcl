@@ -39,3 +39,10 @@ proc route_detail {report seconds} {
 proc extract_for_timing {} {
     extract_parasitics -for_timing
 }
+
+# Sizing prices power once -area_per_power is given, and then counts each
+# register's clock pin at its clock's rate. Without it, setup repair sized
+# 2,731 of the top's flops to x3 and x4 in one trial.
+proc price_register_power {} {
+    set_opt_config -area_per_power 0.5
+}
