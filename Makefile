@@ -76,7 +76,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(LINK)/3_place.lef $(TOP_SETUP) flow/wco
 		flow/wcob/pins.tcl flow/wcob/macros.tcl flow/wcob/regions.tcl flow/wcob/pdn.tcl
 	$(call layout,flow/wcob/floorplan.tcl,$(TOP)/2_floorplan.log)
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/wcob/place.tcl $(LINK)/3_place.odb
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_SETUP) flow/wcob/place.tcl flow/fanout_tree.tcl $(LINK)/3_place.odb
 	$(call layout,flow/wcob/place.tcl,$(TOP)/3_place.log)
 	cat $(TOP)/3_place.slack.txt
 

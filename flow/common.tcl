@@ -27,6 +27,9 @@ proc repair_design_all {} {
     repair_design
 }
 
+# Register clock power in the price of sizing, where the tool has it
+proc price_register_power {} {}
+
 # A tool may bring its own forms of the procs above
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)

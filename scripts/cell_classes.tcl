@@ -86,13 +86,15 @@ proc matching_classes {name master} {
     if {[regexp {^clkbuf_} $name]
         || [regexp {^(core|scan)_clk_(root|centre|west|east|feed|split|delay[0-9]*)$} $name]
         || [regexp {^clock_tree_delay[0-9]*$} $name]
-        || [regexp {^(channel_clock_[0-9]+|scan_clk_shift_delay[0-9]*)$} $name]
+        || [regexp {^scan_clk_shift_delay[0-9]*$} $name]
         || $name in $sram_clock_buffers
         || ([regexp {^(.+)_port[0-9]*$} $name -> port] && [$block findBTerm $port] ne "NULL")} {
         lappend classes tree
     }
     # placement's trees on scan_en and the word selects
-    if {[regexp {^.+_tree_[0-9]+_[0-9]+$} $name] && [regexp {^BUF} $master]} { lappend classes fanout }
+    if {[regexp {^.+_tree_(port|[0-9]+_[0-9]+)(_c[0-9]+)?(_[0-9]+)?$} $name] && [regexp {^BUF} $master]} {
+        lappend classes fanout
+    }
     # Design repair copies a tie cell for each load and names the copy after it
     if {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|remap|distant_load)[0-9]+$} $name]
         || [regexp {^test_mode_(feed|root|link[0-3])[0-9]*$} $name]

@@ -126,8 +126,13 @@ proc interpolate {xs ys x} {
     expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
 }
 
-# Plain forms of the routing and extraction steps; the layout tool's hooks
-# may bring their own before this file is read
+# Plain forms of the tree, routing and extraction steps; the layout tool's
+# hooks may bring their own before this file is read
+if {[info commands build_clock_trees] eq ""} {
+    proc build_clock_trees {args} {
+        clock_tree_synthesis {*}$args
+    }
+}
 if {[info commands route_detail] eq ""} {
     proc route_detail {report seconds} {
         detailed_route -output_drc $report -verbose 1

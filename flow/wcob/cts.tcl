@@ -83,7 +83,71 @@ foreach bterm [$block getBTerms] {
 lappend skip {*}$port_buffers
 set_cts_config -skip_nets [lmap net $skip { $net getName }]
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L
+
+# SRAM channels
+# The routes into the 12 um logic channels between SRAMs are longer than the
+# tree builder's estimates. In the layout of commit ac6af92 a BUFx4f leaf in
+# bank 2's channel hung at the far end of a BUFx6f branch that spanned 68 um,
+# took a 163 ps slew at sign-off and clocked its 14 registers 30 ps after any
+# other sink. In trials the builder also stacked its delay buffers for far
+# sinks in a channel's mouth, and those sinks came 70 ps after the mean. Hard
+# blockages over the channels keep every tree buffer out of them, so leaves
+# stand at the channel ends and in the logic beside the SRAMs.
+set channels {}
+set sram_boxes [lsort -real -index 0 [lmap inst [$block getInsts] {
+    expr {[string match fakeram* [[$inst getMaster] getName]] ? [box_um [$inst getBBox]] : [continue]}
+}]]
+foreach west [lrange $sram_boxes 0 end-1] east [lrange $sram_boxes 1 end] {
+    lassign $west -> west_bottom west_right west_top
+    lassign $east east_left east_bottom -> east_top
+    if {$east_left - $west_right > 1.0 && $east_left - $west_right < 20.0} {
+        set bottom [expr {min($west_bottom, $east_bottom)}]
+        set top [expr {max($west_top, $east_top)}]
+        lappend channels [odb::dbBlockage_create $block [expr {round($west_right * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($east_left * $dbu)}] [expr {round($top * $dbu)}]]
+    }
+}
+puts "clock tree: [llength $channels] SRAM channels blocked"
+
+# The tree step of the hooks bounds skew, as at the partition
+build_clock_trees -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L
+foreach blockage $channels { odb::dbBlockage_destroy $blockage }
+
+# clock gates' scan enables
+# The tree builder moves clock gates towards their registers, 110 um in one
+# trial, away from the scan_en leaf that placement planned for them, and
+# sign-off read 323 ps of slew at three such enables. Each gate's enable
+# moves to the nearest leaf of the scan_en tree.
+set scan_en_leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_tree_0_[0-9]+$} [$inst getName]]} {
+        lappend scan_en_leaves [concat [list [[$inst findITerm Y] getNet]] [pin_centre [$inst findITerm Y]]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    if {![string match scan_en_tree_0_* [[$pin getNet] getName]]} continue
+    lassign [pin_centre $pin] x y
+    set best ""
+    foreach leaf $scan_en_leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $net
+            set nearest $distance
+        }
+    }
+    if {$best ne [$pin getNet]} {
+        puts [format "clock gate: %s takes scan enable from %s, %.1f um away" [$inst getName] [$best getName] $nearest]
+        set old [$pin getNet]
+        $old setDoNotTouch 0
+        $best setDoNotTouch 0
+        $pin connect $best
+        $old setDoNotTouch 1
+        $best setDoNotTouch 1
+    }
+}
 
 # partition trunks
 # One trunk a clock runs north from the south centre into the band under the
@@ -143,11 +207,17 @@ while {[llength $queue]} {
     if {$net ne $scan_port} { odb::dbNet_destroy $net }
 }
 lassign [pin_centre [lindex [[$block findBTerm scan_clk] getBPins] 0]] scan_pin_x
+# The pin stands some 220 um east of the clock mux. A second buffer beside
+# the mux drives both its scan inputs and the trunk, so that the long wire
+# ends in one place. Fed over that wire directly, the mux's two scan_clk
+# inputs took the slow edge 97 and 172 ps apart at FF, and shift mode
+# launched from one and captured on the other.
 set scan_feed [trunk_buffer scan_clk_feed $scan_pin_x [expr {$core_bottom + 1.08}] $scan_port]
+set scan_split [trunk_buffer scan_clk_split [expr {$pin_x - 1.0}] [expr {$core_bottom + 2.16}] $scan_feed]
 foreach iterm $scan_loads {
-    if {[[$iterm getInst] getMaster] ne [[lindex $partitions 0] getMaster]} { $iterm connect $scan_feed }
+    if {[[$iterm getInst] getMaster] ne [[lindex $partitions 0] getMaster]} { $iterm connect $scan_split }
 }
-build_trunk scan_clk $scan_feed [expr {$pin_x + 1.5}] [expr {$core_bottom + 2.16}]
+build_trunk scan_clk $scan_split [expr {$pin_x + 1.5}] [expr {$core_bottom + 2.16}]
 detailed_placement
 
 # trunk balance

@@ -78,7 +78,11 @@ foreach item $late {
     if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
 }
 
-repair_timing -setup -setup_margin 0
+# Setup is repaired to 30 ps on these extracted wires. Sign-off's parasitics
+# read the top's worst path 16 ps better than the flow's extraction on a
+# trial layout, and the release's figure of +41.2 ps is the floor.
+repair_timing -setup -setup_margin 30
+
 repair_hold $hold_margin
 pad_partition_inputs $partition_input_margin {{} fast}
 detailed_placement

@@ -92,12 +92,87 @@ proc insert_test_mode_buffer {name loads x y} {
 
 remove_fillers
 global_route -start_incremental
+
+# Timing repair may have buffered test_mode on the way, so those buffers
+# come off first and every load goes back on the port net
+set test_mode_net [[[ord::get_db_block] findBTerm test_mode] getNet]
+set found 1
+while {$found} {
+    set found 0
+    foreach iterm [$test_mode_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} { $load connect $test_mode_net }
+        }
+        puts "test_mode: [$inst getName] comes off"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set found 1
+        break
+    }
+}
+if {[$test_mode_net getWire] ne "NULL"} { odb::dbWire_destroy [$test_mode_net getWire] }
+
 set link0 [insert_test_mode_buffer link0 u_link0/test_mode 198.0 92.0]
 set link1 [insert_test_mode_buffer link1 [list u_link1/test_mode $link0/A] 268.0 92.0]
 set link3 [insert_test_mode_buffer link3 u_link3/test_mode 478.0 92.0]
 set link2 [insert_test_mode_buffer link2 [list u_link2/test_mode $link3/A] 409.0 92.0]
 set root [insert_test_mode_buffer root [list $link1/A $link2/A] 338.0 92.0]
 insert_test_mode_buffer feed $root/A 300.0 46.0
+
+# scan_clk trunk in shift mode
+# The scan_clk trunk takes the delay buffers of the core_clk trunk, but in
+# shift mode the top's registers see scan_clk through the clock mux's other
+# input, and the partitions' registers through their own mux, so the two
+# modes need not balance alike. In release 1.0 hold repair put 431 cells on
+# the partitions' outputs in shift mode. Here the trunk gets delay buffers
+# while hold from the partitions' outputs misses the margin in a shift scene
+# and hold from the top's registers into their inputs keeps room for
+# another one.
+set_mode shift
+set partition_outputs {}
+set partition_inputs {}
+foreach link {0 1 2 3} {
+    lappend partition_outputs {*}[get_pins -filter "direction == output" u_link$link/*]
+    lappend partition_inputs {*}[get_pins -filter "direction == input" u_link$link/*]
+}
+proc worst_hold {args} {
+    set worst ""
+    foreach scene {shift_slow shift_fast} {
+        foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1 {*}$args] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+# Each buffer goes in front of the trunk's root, so that the long trunk
+# wires keep their routes and extraction, and only the short feed is new.
+set block [ord::get_db_block]
+set scan_root [$block findInst scan_clk_root]
+set scan_feed [[$scan_root findITerm A] getNet]
+for {set step 0} {$step < 8} {incr step} {
+    set outputs [worst_hold -through $partition_outputs]
+    set inputs [worst_hold -from [all_registers -clock_pins] -to $partition_inputs]
+    puts [format "scan_clk trunk: shift hold %.1f ps from the partitions, %.1f ps into them" $outputs $inputs]
+    if {$outputs >= $hold_margin || $inputs - ($hold_margin - $outputs) < $hold_margin} break
+    $scan_root setDoNotTouch 0
+    $scan_feed setDoNotTouch 0
+    lassign [box_um [$scan_root getBBox]] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins scan_clk_root/A] \
+        -location [list $x [expr {$y + 0.27}]] -buffer_name scan_clk_shift_delay -net_name scan_clk_shift_delay
+    $scan_root setDoNotTouch 1
+    $scan_feed setDoNotTouch 1
+    extract_for_timing
+}
+if {$step > 0 && [$scan_feed getWire] ne "NULL"} { odb::dbWire_destroy [$scan_feed getWire] }
+foreach inst [$block getInsts] {
+    if {[string match scan_clk_shift_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "scan_clk trunk: $step delay buffers for shift mode"
+set_mode func
 
 # hold in both modes
 # Only new and resized cells may move, as in the first round. Shift at the
@@ -125,6 +200,11 @@ foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [llength [[$iterm getNet] getBTerms]]} continue
+    # The planned trees are not touched here; a miss on them stays in the report
+    if {[[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} {
+        puts "distant load: $name is on a planned tree and is left"
+        continue
+    }
     foreach driver [[$iterm getNet] getITerms] {
         if {[$driver isOutputSignal]} { lassign [pin_centre $driver] from_x from_y }
     }
