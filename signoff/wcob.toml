@@ -9,6 +9,35 @@ synth = "build/wcob/synth.v"
 def = "build/wcob/final.def"
 gds = "build/wcob/final.gds"
 
+# Release 1.1 targets beside the locked limits. The cell target brings the
+# block to the requirements' estimate of 122,000 cells with the partitions
+# as they are; power and setup may not fall behind release 1.0.
+[[goal]]
+figure = "placed_cells"
+max = 60500
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.060
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.595
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0412
+
+[[goal]]
+figure = "power_mw"
+max = 143.36
+
+# The top's own logic and trees: all power but that of the SRAMs and partitions
+[[goal]]
+figure = "top_own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.28
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcob.func.sdc"]
