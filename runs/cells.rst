@@ -211,6 +211,48 @@ largest class after its logic and registers is design and timing repair
 there), which this rework did not touch, and which cells or nets it serves
 was not looked at.
 
+Top after the repair rework
+---------------------------
+
+The trial layout P34 of the rework after release 1.0
+(runs/wcob/repair_rework.rst) was counted the same way, with ``make
+report-cells`` on its stage databases. Global placement keeps none of its
+repair, ``scan_en`` and the word selects get planned fanout trees at
+placement, and the tree stage keeps its buffers out of the SRAM channels.
+
+=========================== ======== ======== ========= ========= ======== ===========
+class                       3_place  4_cts    5_route   6_repair  final    release 1.0
+=========================== ======== ======== ========= ========= ======== ===========
+synthesized logic           31,101   30,861   30,642    30,642    30,642   30,785
+synthesized registers       15,003   15,003   15,003    15,003    15,003   15,003
+clock gates                 44       44       44        44        44       44
+clock tree buffers          0        846      846       847       847      941
+planned fanout trees        1,198    1,152    1,150     1,150     1,150    none
+port buffers                0        1,797    1,797     1,797     1,797    1,798
+design and timing repair    15,816   16,049   16,388    16,388    16,394   22,564
+hold cells                  0        158      1,240     1,246     1,249    667
+cells                       63,162   65,910   67,110    67,117    67,126   71,615
+=========================== ======== ======== ========= ========= ======== ===========
+
+The repair class by the step that added it, from ``make report-repair``:
+
+=========================================== =========== ===========
+step                                        P34         release 1.0
+=========================================== =========== ===========
+repair within global placement              0           16,944
+design repair (load_slew and max_length)    9,294       1,233
+timing repair at placement                  5,377       3,335
+later stages                                1,716       1,045
+=========================================== =========== ===========
+
+The hold cells of P34 by kind: 136 scan-in links, 92 SRAM inputs, 962
+crossings (959 from the partitions' outputs into the top's register tree)
+and 59 others. 1,082 of them come from the route stage, whose setup repair
+on global-route estimates pads hold as well, and 3 from the last ECO round,
+the first to time shift mode (431 in release 1.0). With the partitions as
+in release 1.0, the block holds 61,456 + 67,126 = 128,582 cells against
+the requirements' 122,000 (133,071 in release 1.0).
+
 Not checked
 -----------
 

@@ -50,6 +50,14 @@ P24 wcob      ECO, final         +29.3 ps     0         +5.2 ps  n/a      0     
 P25 wcob      sign-off, PASS     +41.2 ps     0         +4.7 ps  n/a      0      46,099 um2, 61 %  commit ac6af92, clean checkout
 L9  wcob_link release, PASS      +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   layout of L8, commit fbdaddd
 P26 wcob      release, PASS      +41.2 ps     0         +4.7 ps  n/a      0      46,099 um2, 61 %  layout of P25, commit fbdaddd
+P27 wcob      sign-off, partial  +58.5 ps     0         +4.3 ps  n/a      0      65,843 cells      after 0c08c06, planned trees
+P28 wcob      sign-off, partial  +38.9 ps     0         +5.1 ps  n/a      0      66,706 cells      after 0c08c06, ECO margin
+P29 wcob      ECO, final         +39.7 ps     0         +5.2 ps  n/a      0      66,080 cells      after 0c08c06, tree repeaters
+P30 wcob      ECO, final         +38.0 ps     0         +5.2 ps  n/a      0      66,564 cells      after 0c08c06, no SDFHx4
+P31 wcob      ECO, final         +43.2 ps     0         +5.4 ps  n/a      0      65,885 cells      after 0c08c06, leaves only
+P32 wcob      ECO, final         +37.4 ps     0         +5.0 ps  n/a      0      66,362 cells      after 0c08c06, skew bound
+P33 wcob      sign-off, partial  +44.8 ps     0         +4.9 ps  n/a      0      67,100 cells      after 0c08c06, channels blocked
+P34 wcob      sign-off, partial  +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      flow of this work, gates' enables
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -90,3 +98,11 @@ utilization.
 L9 and P26 are the release bars (``signoff run --release``) on the
 databases of L8 and P25, from a checkout of commit fbdaddd, whose flow,
 constraints, RTL and testbench are those of ac6af92 (runs/release.rst).
+
+P27 to P34 follow the repair, fanout and clock rework after release 1.0
+(runs/wcob/repair_rework.rst). Each was built from the floorplan of the
+same flow, with the partition of L8. Sign-off, partial, is ``signoff run
+--only slack,electrical,power,size,placement,goals``, whose setup and hold
+figures are sign-off's. The other rows give the flow's own extraction, and
+their area is the top's placed cells without taps, filler, SRAMs and
+partitions.

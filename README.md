@@ -52,25 +52,44 @@ commit as ac6af92 with uncommitted changes, which were the whole run's own
 
 ## Status
 
-Release 1.0, signed off at both levels. One `make signoff` from a clean
+Release 1.0 is signed off at both levels. One `make signoff` from a clean
 checkout of commit ac6af92 built both levels from RTL to GDS, gave SIGNOFF
 PASS on `wcob_link` and `wcob`, passed every project script and built the
 hand-off views (`runs/wcob/signoff6.rst`). The release bars then gave
 SIGNOFF PASS on both levels on the same databases (`runs/release.rst`), and
-the release notes are `doc/release.rst`. The commits after ac6af92 change
-records, documents, comments and two analysis reports only, and none of
-them changes the RTL, the testbench, the constraints or the layout flow.
-The RTL is frozen at commit dc79859: from there on an RTL change needs a
-reason from a report, a review finding or a failing test.
+the release notes are `doc/release.rst`. Release 1.0 stays buildable from
+commit 0c08c06. The RTL is frozen at commit dc79859: from there on an RTL
+change needs a reason from a report, a review finding or a failing test.
+
+Release 1.1 is in progress. The top's flow now keeps none of the repair of
+timing-driven global placement, builds planned fanout trees for `scan_en`
+and the word selects, keeps clock tree buffers out of the SRAM channels,
+drives the clock mux's scan input from beside it, and repairs setup to
+30 ps on extracted wires. The partition, RTL, constraints and testbench
+are unchanged. The figures below come from the trial layout P34, built by
+the flow of the commit that added `runs/wcob/repair_rework.rst`, with
+`signoff run --only slack,electrical,power,size,placement,goals`. No whole
+sign-off run or release run has judged it yet; `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout and `signoff run --release`
+on both levels come next.
+
+| target (top) | release 1.0 | P34 | release 1.1 target |
+|---|---|---|---|
+| placed cells, taps, filler, SRAMs and partitions apart | 71,615 | 67,126 (missed) | at most 60,500 |
+| core_clk skew through the hierarchy at SS | 83.4 ps | 47.7 ps (project report) | at most 60 ps |
+| core_clk insertion at SS | 518.3 ps | 460.1 ps | at most 595 ps |
+| hold cells from the shift-mode round | 431 | 3 | at most 50 |
+| setup at SS, func | +41.2 ps | +43.9 ps | at least +41.2 ps |
+| power on the workload, and the top's own share | 143.4 mW, 28.3 mW | 144.0 mW, 28.8 mW (missed) | both lower |
 
 | closed | open |
 |---|---|
-| specification, interface, review record, protocol models | shift mode needs 431 hold cells at the top on the partitions' outputs, because the scan_clk trunk is not balanced on its own |
-| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | one clock leaf in an SRAM channel sets the top's core_clk skew (83.4 ps, 50.8 ps without it) |
-| partition and top layout, SIGNOFF PASS on both in one whole run from a clean checkout (commit ac6af92), and at the release bars | three quarters of the top's 22,564 repair cells come from the repair inside global placement, which keeps them |
-| hold cells fixed at their cause (951 over the block, 42,514 before), cells accounted by class | the block holds 133,071 cells against the requirements' estimate of 122,000 |
-| hand-off views (`make handoff`), read back into a fresh session | the SRAMs have only a typical timing view, timed with a 10% derate |
-| Gray-bus (all 32 buses), latency, Vt, clock, cell and floorplan reports, flat timing, release notes | |
+| specification, interface, review record, protocol models | release 1.1: the whole sign-off run and the release bars on the new flow |
+| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | top cells 67,126 against the target of 60,500: long wires to the SRAMs and partitions, and hold padding by the route stage's setup repair (`signoff/pending`) |
+| release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | top power 28.8 mW against 28.3 mW: flops sized up and longer clock leaves (`signoff/pending`) |
+| repair within global placement dropped, `scan_en` and select trees planned, SRAM channels kept free of clock buffers, shift-mode hold at the partitions (3 cells) | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
+| hand-off views (`make handoff`), read back into a fresh session | the block holds 128,582 cells on P34 against the requirements' estimate of 122,000 |
+| Gray-bus, latency, Vt, clock (with leaf slews), cell and floorplan reports, flat timing | the SRAMs have only a typical timing view, timed with a 10% derate |
 
 ## Building and testing
 
