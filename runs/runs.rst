@@ -57,7 +57,7 @@ P30 wcob      ECO, final         +38.0 ps     0         +5.2 ps  n/a      0     
 P31 wcob      ECO, final         +43.2 ps     0         +5.4 ps  n/a      0      65,885 cells      after 0c08c06, leaves only
 P32 wcob      ECO, final         +37.4 ps     0         +5.0 ps  n/a      0      66,362 cells      after 0c08c06, skew bound
 P33 wcob      sign-off, partial  +44.8 ps     0         +4.9 ps  n/a      0      67,100 cells      after 0c08c06, channels blocked
-P34 wcob      sign-off, partial  +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      flow of this work, gates' enables
+P34 wcob      sign-off, partial  +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      flow of 6c7adab, gates' enables
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.

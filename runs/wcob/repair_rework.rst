@@ -167,7 +167,7 @@ P34 same, clock gates' enables to the nearest leaf   +37.5 ps  47.7 ps   67,126
 
 Runs between these (a flop ban on x3 and x4, power recovery, a tree
 without span limits) are described above and were stopped or dropped.
-P34 is the flow of this commit.
+P34 is the layout that the flow of commit 6c7adab builds.
 
 Results
 -------

@@ -66,8 +66,8 @@ timing-driven global placement, builds planned fanout trees for `scan_en`
 and the word selects, keeps clock tree buffers out of the SRAM channels,
 drives the clock mux's scan input from beside it, and repairs setup to
 30 ps on extracted wires. The partition, RTL, constraints and testbench
-are unchanged. The figures below come from the trial layout P34, built by
-the flow of the commit that added `runs/wcob/repair_rework.rst`, with
+are unchanged. The figures below come from the trial layout P34, which the
+flow of commit 6c7adab builds, with
 `signoff run --only slack,electrical,power,size,placement,goals`. No whole
 sign-off run or release run has judged it yet; `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout and `signoff run --release`
