@@ -216,9 +216,12 @@ a leaf 16 um away. Two targets are missed:
   between the SRAM row, the commit area and the partitions. The route
   stage's setup repair on global-route estimates also added 1,082 hold
   cells on the partitions' outputs in P34, where the whole flow of P27
-  added 306 hold cells. The best trial held 65,843 cells (P27). Reaching
-  60,500 needs shorter nets (the floorplan) or a route stage whose setup
-  repair does not pad hold on estimates.
+  added 306 hold cells. The route stage's setup repair mends hold as it
+  goes, and a hold margin of -100 ps on that call still gave the same
+  1,082 cells on the database of P34, so that run was stopped. The best
+  trial held 65,843 cells (P27). Reaching 60,500 needs shorter nets (the
+  floorplan) or a route stage whose setup repair does not pad hold on
+  estimates.
 - Power. The registers draw 0.84 mW more than in release 1.0, because
   setup repair sizes flops up where buffers stood before, and the clock
   0.27 mW more, because the leaves now stand outside the channels and
