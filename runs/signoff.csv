@@ -1,19 +1,20 @@
 name,figure,value
 wcob,bench_max_store_stay_cycles,932
 wcob,bench_stores_per_kcycle,1167
-wcob,cell_area_um2,11553.8
+wcob,cell_area_um2,11353.8
 wcob,core_area_um2,74980.2
 wcob,die_area_um2,77970.6
 wcob,excepted_endpoints,72
 wcob,exceptions,14
-wcob,hold_slack_ns,0.004718
+wcob,hold_slack_ns,0.005025
 wcob,max_delays_ns,0.75
 wcob,period_ns,0.941
-wcob,power_mw,143.364
-wcob,setup_slack_ns,0.041202
+wcob,power_mw,143.987
+wcob,setup_slack_ns,0.043893
 wcob,synth_cells,46260
 wcob,timed_endpoints,66484
-wcob,wire_length_um,1.29482e+06
+wcob,top_own_power_mw,28.8276
+wcob,wire_length_um,1.3e+06
 wcob_link,bench_max_store_stay_cycles,932
 wcob_link,bench_stores_per_kcycle,1167
 wcob_link,cell_area_um2,2993.35
