@@ -169,8 +169,8 @@ ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-slot
 # project's own checks on the final layouts and the hand-off views. It runs
 # outside CI and goes on past a failing step so that every miss shows. The
 # top's layout needs only the partition's views, so the partition's sign-off
-# runs beside it. The run of commit ac6af92 took 3 hours 19 minutes, 2 hours
-# 50 of them in the top's sign-off.
+# runs beside it. The run of commit d9dc54a took 3 hours 18 minutes, 2 hours
+# 43 of them in the top's sign-off.
 # The layout repeats exactly only at a fixed thread count, so every stage
 # runs with eight. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=

@@ -11,9 +11,10 @@ home-slice crossbar. The macro routes signals on M1 to M7 and carries its
 own power mesh on M8 and M9. The meaning of every port is given in the
 Cuphea-WCOB interface page.
 
-The views and figures below are those of commit ac6af92. A figure from a
-run names the file it was read from in the build folder of the whole
-sign-off run of that commit (``make signoff`` in a clean checkout).
+The views and figures below are those of release 1.1, whose layout the
+whole sign-off run of commit d9dc54a built (``make signoff`` in a clean
+checkout). A figure from a run names the file it was read from in that
+run's build folder.
 
 Hand-off views
 --------------
@@ -120,18 +121,19 @@ and ``clock_fast.rpt``, copied under ``runs/reports/``):
 ====== ==================== ========= ====================== ===========
 corner all registers (ps)   mean (ps) partition pins (ps)    skew (ps)
 ====== ==================== ========= ====================== ===========
-SS     434.9 to 518.3       459.6     244.3 to 245.5         83.4
-FF     249.1 to 305.9       273.0     154.4 to 155.7         56.8
+SS     414.0 to 459.3       435.0     220.1 to 225.7         45.2
+FF     247.2 to 285.2       268.2     144.8 to 149.3         38.0
 ====== ==================== ========= ====================== ===========
 
-The chip must therefore budget 518.3 ps of insertion at SS and 305.9 ps at
-FF, with 83.4 ps and 56.8 ps of skew. The four partition pins see the clock
-within 1.1 ps (SS) and 1.3 ps (FF) of each other.
+The chip must therefore budget 459.3 ps of insertion at SS and 285.2 ps at
+FF, with 45.2 ps and 38.0 ps of skew. The four partition pins see the clock
+within 5.6 ps (SS) and 4.5 ps (FF) of each other.
 
 The port budgets count from the mean ``core_clk`` arrival at the macro's
 registers. The chip's clock tree should therefore clock the home slice's
 registers at that mean, which means reaching the macro pin earlier than the
-home slice by 459.6 ps at SS and 273.0 ps at FF.
+home slice by 435.0 ps at SS and 268.2 ps at FF. Release 1.0 asked for
+518.3 ps and 305.9 ps of insertion and a lead of 459.6 ps and 273.0 ps.
 
 The sixteen lane clocks are asynchronous to ``core_clk`` and to each other,
 and each runs only in its own lane column of its partition (350 ps insertion
@@ -327,22 +329,18 @@ them is timed with a 10% derate, and every figure that rests on them is an
 estimate. Their powers above are estimates too.
 
 Both levels passed every check of the sign-off command in the whole run
-of commit ac6af92 (SIGNOFF PASS, ``runs/wcob/signoff6.rst``), and again at
-the release bars on the same databases (``runs/release.rst``). The top drew
-143.4 mW on the workload, 115.1 mW of it in the SRAMs and partitions, and
-its static drop was 1.85% on ``VDD`` (13.0 mV) and 1.40% on ``VSS``.
+of commit d9dc54a (SIGNOFF PASS, ``runs/wcob/signoff7.rst``). The top drew
+143.99 mW on the workload, 115.16 mW of it in the SRAMs and partitions,
+and its static drop was 1.86% on ``VDD`` (13.0 mV) and 1.39% on ``VSS``.
 
 ============================================ ==========================================================
 item                                         figure
 ============================================ ==========================================================
-shift-mode hold at the partition outputs     431 of the top's 667 hold cells pad paths from the
-                                             partitions into the top's registers in shift mode,
-                                             because the ``scan_clk`` trunk is not balanced on its own
 cell counts against the requirements'        13,365 synthesized cells per partition and 46,260 for the
 estimates                                    top, against about 26,000 and 18,000; the block holds
-                                             133,071 placed cells against about 122,000
+                                             128,582 placed cells against about 122,000
                                              (``runs/cells.rst``)
-``core_clk`` skew through the hierarchy      83.4 ps at SS, of which one leaf buffer in the channel
-                                             between bank 2's SRAMs adds 32.6 ps (50.8 ps without
-                                             its 14 registers, ``runs/wcob/timing_paths.rst``)
+top cells and power against the targets of   67,126 placed cells against 60,500, and 28.83 mW of the
+release 1.1                                  top's own power against release 1.0's 28.29 mW
+                                             (``runs/wcob/repair_rework.rst``)
 ============================================ ==========================================================

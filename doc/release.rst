@@ -1,8 +1,125 @@
-Cuphea-WCOB release 1.0
-=======================
+Cuphea-WCOB releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 gives back part of the cells and setup margin that the top's
+layout spent in release 1.0 without a functional reason, and brings the
+top's clock skew and its shift-mode hold cells well inside their targets.
+Only the top's layout flow changed. The RTL, the testbench, the
+constraints, the locked limits and the partition's layout are those of
+release 1.0, and release 1.0 stays buildable from commit 0c08c06.
+
+What changed
+~~~~~~~~~~~~
+
+- Timing-driven global placement runs its repair for estimates only and
+  keeps none of it. Design repair then buffers the finished placement once,
+  and timing repair follows. Placement estimates use wire values averaged
+  over the routed layer mix (24.0 ohm and 0.1745 fF a micron).
+- ``scan_en`` and the 55 word selects of 200 to 400 loads get planned
+  buffer trees, built by a flow script that finds the loads by query and
+  places the drivers by region. Each clock gate's scan enable goes to the
+  nearest ``scan_en`` leaf.
+- The clock tree stage blocks the four SRAM channels while it builds the
+  trees and bounds skew at 25 ps, so no branch or leaf stands in a channel.
+- One buffer beside the clock mux drives its scan inputs and the
+  ``scan_clk`` trunk. In release 1.0 the two mux arcs took the edge 97 and
+  172 ps apart, which caused 431 shift-mode hold cells.
+- The first ECO round repairs setup to 30 ps on extracted wires, and the
+  last one checks shift-mode hold across the partition pins.
+- Sizing prices register clock power.
+- The clock report gives the worst leaf input slew of each tree and counts
+  each SRAM clock pin once. The cell report has a class for the planned
+  trees.
+- The sign-off configuration of the top holds the targets of this release
+  as goals. Skew, insertion and setup are bounded. The cell and power
+  targets were missed and are recorded without a bound.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+d9dc54a, with an empty build folder and eight threads for every layout
+stage, built both levels from RTL to GDS, gave SIGNOFF PASS on both, passed
+every project report and check and built the hand-off views with their
+read-back (3 h 18 min, ``runs/wcob/signoff7.rst``). Its top came out the
+same as the trial layout P34 and its partition the same as release 1.0.
+The release bars on those databases are running and are not recorded yet.
+
+Results
+~~~~~~~
+
+======================================== ================== ==================
+figure (top)                             release 1.0        release 1.1
+======================================== ================== ==================
+core_clk setup at SS (941 ps, 5% OCV)    +41.2 ps           +43.9 ps
+hold at FF, worst of both modes          +4.7 ps            +5.0 ps
+flat timing, setup at SS and hold at FF  +40.7 ps, +3.8 ps  +34.3 ps, +3.8 ps
+core_clk insertion and skew through      518.3 ps, 83.4 ps  459.3 ps, 45.2 ps
+the hierarchy, SS
+hold cells, of them from shift mode      667, 431           1,249, 3
+placed cells                             71,615             67,126
+placed cells of the block                133,071            128,582
+power on the workload                    143.36 mW          143.99 mW
+top's own power                          28.29 mW           28.83 mW
+static IR drop, VDD                      1.85%              1.86%
+======================================== ================== ==================
+
+The partition's figures did not change. The sign-off figures are those of
+``runs/signoff.csv``, and the others come from the project's reports of
+the whole run, copied under ``runs/reports/``.
+
+Targets missed
+~~~~~~~~~~~~~~
+
+Each was missed after more than three attempts, which
+``runs/wcob/repair_rework.rst`` records.
+
+- Cells. The top holds 67,126 placed cells against the target of 60,500
+  (best trial 65,843). Design repair still buffers about 4,500 long wires
+  between the SRAM row, the commit area and the partitions, and the route
+  stage's setup repair on global-route estimates adds 1,082 hold cells on
+  the partitions' outputs. A hold margin of -100 ps on that repair did not
+  stop it.
+- Power. The top draws 28.83 mW of its own against release 1.0's 28.29 mW
+  (best trial 28.37 mW), and 143.99 mW in all against 143.36 mW. Setup
+  repair sizes registers up where buffers stood (0.84 mW more), and the
+  clock leaves outside the SRAM channels have longer wires into them
+  (0.27 mW more). Logic and buffers draw 0.57 mW less.
+
+Other open items
+~~~~~~~~~~~~~~~~
+
+- The top holds 1,249 hold cells against release 1.0's 667, 1,082 of
+  them from the route stage's setup repair (above).
+- Flat setup at SS fell from +40.7 to +34.3 ps, on a path from a
+  partition output into the top, and flat hold across the partition pins
+  from +33.2 to +25.2 ps. Both stay positive.
+- The SRAMs have only a typical timing view, timed at every corner with a
+  10% derate, and their power is an estimate.
+- The block holds 128,582 placed cells against the requirements' estimate
+  of about 122,000.
+- The mutants that survive are those of release 1.0, for the same reasons.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The DRC deck ran on 168 of the top's 840 windows and 36 of the
+  partition's 56, as the sign-off command draws them. The SRAMs are black
+  boxes in DRC and LVS, and LVS traced metal and vias to the cells' pins.
+- Power comes from a zero-delay run of the workload, so glitch power is
+  left out.
+- The two protocol models (``make model``) were not run for this release.
+- The cause of the 2.5 ps between the clock report's skew on P34 and on
+  the whole run was not looked for.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Cuphea-WCOB to chip integration, and
-its commit is the one that adds these notes. It
+its commit is 0c08c06, which added its notes. It
 holds the RTL of both levels, the testbench and its checks, the constraints
 of both modes, the layout flow of the partition ``wcob_link`` and the top
 ``wcob`` from synthesis to GDS, and the targets that build the hand-off
@@ -11,7 +128,7 @@ records, documents and comments, and add two analysis reports that judge
 nothing.
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 One ``make signoff`` in a clean checkout of commit ac6af92, with an empty
 build folder and eight threads for every layout stage, built both levels
@@ -36,7 +153,7 @@ and every figure came out the same. The whole run's record check read
 "not compared", because that run wrote the file, and the release adds it.
 
 Results
--------
+~~~~~~~
 
 ============================================ ================================ ================================
 figure                                       ``wcob_link``                    ``wcob``
@@ -60,7 +177,7 @@ clock, Gray-bus and latency figures come from the project's reports of the
 whole run of ac6af92, copied under ``runs/reports/``.
 
 Open items
-----------
+~~~~~~~~~~
 
 None of these fails a check of the sign-off command or of the project.
 
@@ -94,7 +211,7 @@ None of these fails a check of the sign-off command or of the project.
   skew are unaffected, and the script was left as it is.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - The DRC deck ran on a sample of windows, as the sign-off command draws
   them (36 of 56 in the partition, 168 of 840 at the top). The SRAMs are

@@ -571,9 +571,10 @@ strip                             about 140 x 560 um       139.1 x 556.4 um     
 
 The function listed in this page accounts for both counts, and nothing was
 added or left out to reach a size. Layout adds clock trees, port buffers,
-repair and hold cells. The routed layout of commit ac6af92 holds 15,364
-cells in the partition and 71,615 in the top, taps and fill apart, or
-133,071 for the block, of which 951 are hold cells. The layout of commit
+repair and hold cells. The routed layout of release 1.1 (commit d9dc54a)
+holds 15,364 cells in the partition and 67,126 in the top, taps and fill
+apart, or 128,582 for the block, of which 1,533 are hold cells. Release 1.0
+(commit ac6af92) held 71,615 in the top and 133,071 for the block. The layout of commit
 9cd2ce7 held 175,125, with 42,514 hold cells, before the scan chains were
 stitched by clock leaf and the hold margins set from measurement. The run
 record Cells by class and hold cells by endpoint gives the breakdown at

@@ -253,6 +253,12 @@ the first to time shift mode (431 in release 1.0). With the partitions as
 in release 1.0, the block holds 61,456 + 67,126 = 128,582 cells against
 the requirements' 122,000 (133,071 in release 1.0).
 
+The whole sign-off run of commit d9dc54a from a clean checkout, the run of
+release 1.1 (runs/wcob/signoff7.rst), built the top with the same flow.
+Its cell reports and ``make report-repair`` on its databases gave the same
+figures as the two tables above at every stage, so they stand for release
+1.1 too.
+
 Not checked
 -----------
 

@@ -58,6 +58,9 @@ P31 wcob      ECO, final         +43.2 ps     0         +5.4 ps  n/a      0     
 P32 wcob      ECO, final         +37.4 ps     0         +5.0 ps  n/a      0      66,362 cells      after 0c08c06, skew bound
 P33 wcob      sign-off, partial  +44.8 ps     0         +4.9 ps  n/a      0      67,100 cells      after 0c08c06, channels blocked
 P34 wcob      sign-off, partial  +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      flow of 6c7adab, gates' enables
+L10 wcob_link sign-off, PASS     +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   commit d9dc54a, clean checkout
+P35 wcob      ECO, final         +37.5 ps     0         +6.0 ps  n/a      0      67,126 cells      commit d9dc54a, clean checkout
+P36 wcob      sign-off, PASS     +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      commit d9dc54a, clean checkout
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -106,3 +109,8 @@ same flow, with the partition of L8. Sign-off, partial, is ``signoff run
 figures are sign-off's. The other rows give the flow's own extraction, and
 their area is the top's placed cells without taps, filler, SRAMs and
 partitions.
+
+L10 to P36 are the whole run of commit d9dc54a from a clean checkout, the
+sign-off run of release 1.1 (runs/wcob/signoff7.rst). Its flow is that of
+commit 6c7adab, and its top came out the same as P34 and its partition the
+same as L8.

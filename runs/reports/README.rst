@@ -2,9 +2,12 @@ Report copies
 =============
 
 These are copies of the project's own reports, written by the whole run
-``make signoff`` of commit ac6af92 from a clean checkout
-(runs/wcob/signoff6.rst): the clock, flat timing, Gray-bus, Vt and cell
-reports of ``make -k reports``, and the latency report of ``make latency``.
+``make signoff`` of commit d9dc54a from a clean checkout
+(runs/wcob/signoff7.rst), the run of release 1.1: the clock, flat timing,
+Gray-bus, Vt and cell reports of ``make -k reports``, the latency report of
+``make latency``, and the hand-off manifest and read-back report of ``make
+handoff``. Those of release 1.0, from the whole run of commit ac6af92, are
+in the history of this folder.
 ``doc/reports.rst`` describes their scripts. The timing reports read both
 levels' routed netlists with the parasitics of that run's sign-off. Each
 file names the database and parasitics it read, and every report passes.

@@ -228,8 +228,8 @@ a leaf 16 um away. Two targets are missed:
   their wires into them are longer. Logic and buffers draw 0.57 mW less.
   The best measured figure was 28.37 mW (P28).
 
-Both stay open in ``signoff/pending`` with these figures. No whole sign-off
-run has judged P34: its equivalence, gate-level simulation, DRC, LVS, IR
-drop and timing audit were not run, and the clock figures above are the
-project's report, not sign-off's. The partition is unchanged from release
-1.0.
+At release 1.1 both are listed as missed with these figures, and the
+sign-off configuration records them as goals without a bound. The
+partition is unchanged from release 1.0. The whole sign-off run of commit
+d9dc54a later built the same layout as P34 from a clean checkout and gave
+SIGNOFF PASS on both levels (runs/wcob/signoff7.rst).

@@ -13,82 +13,85 @@ under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 
 ## Targets and results
 
-Release 1.0. The sign-off figures are those of the release run
-(`signoff run --release` on both levels from a checkout of commit fbdaddd,
-`runs/release.rst`). It judged the databases of the whole run of commit
-ac6af92 from a clean checkout, and every figure came out the same as in
-that run's `runs/signoff.csv`. The flat
-timing, clock, Gray-bus, latency, Vt and cell figures come from the
-project's reports of the whole run, copied under `runs/reports/`.
+Release 1.1. The figures come from the whole sign-off run of commit
+d9dc54a from a clean checkout (`make signoff SIGNOFF_ARGS=--record`,
+`runs/wcob/signoff7.rst`): sign-off figures from its `runs/signoff.csv`
+and report, and the flat timing, clock, Gray-bus, latency, Vt and cell
+figures from the project's reports of that run, copied under
+`runs/reports/`. Where release 1.0 (whole run of commit ac6af92) differs,
+its figure follows in brackets. The partition's layout and figures are
+those of release 1.0.
 
 | target | limit | wcob_link | wcob |
 |---|---|---|---|
-| sign-off command, release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
-| sign-off command, whole run of ac6af92 | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
-| core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +63.0 ps | +41.2 ps |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps at FF | +4.7 ps at FF in both modes |
-| flat timing across the hierarchy | 941 ps | | +40.7 ps setup at SS, +3.8 ps hold at FF, +33.2 ps hold across the partition pins |
+| sign-off command, whole run of d9dc54a | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| sign-off command, release bars | SIGNOFF PASS | not yet run on this layout | not yet run on this layout |
+| core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +63.0 ps | +43.9 ps (+41.2) |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps at FF | +5.0 ps at FF in both modes (+4.7) |
+| flat timing across the hierarchy | 941 ps | | +34.3 ps setup at SS (+40.7), +3.8 ps hold at FF, +25.2 ps hold across the partition pins (+33.2) |
 | throughput, all home ports ready | at least 1,150 stores per 1,000 cycles | 1,167 (workload run) | same bench |
 | lane-to-core latency | 2 rx + 8 core cycles (10.73 ns) | 5.36 ns worst | |
 | Gray bus, each bit | 600 ps | | 149.8 ps worst, all 32 buses |
 | Gray bus, spread of a bus | 300 ps | | 30.4 ps worst |
 | rx_clk insertion and skew | 350 ps, 80 ps | 210.2 ps, 6.3 ps at SS | |
-| core_clk insertion and skew through the hierarchy | 595 ps, 100 ps | | 518.3 ps, 83.4 ps at SS (305.9 ps, 56.8 ps at FF) |
-| partition core_clk pins | about 20 ps apart | | 1.1 ps |
+| core_clk insertion and skew through the hierarchy | 595 ps, 100 ps | | 459.3 ps, 45.2 ps at SS (518.3, 83.4); 285.2 ps, 38.0 ps at FF (305.9, 56.8) |
+| partition core_clk pins | about 20 ps apart | | 5.6 ps (1.1) |
 | partition utilization | 58% | sized at 58%, 63.7% with clock, port and hold cells | |
 | outline | 4,940 to 5,240 um2, 75,600 to 80,300 um2 | 5,089 um2 | 77,971 um2 |
 | routing layers | M1 to M6 partition, M7 top, M8 and M9 power | M2 to M6 | M2 to M7, mesh on M8 and M9 |
-| SLVT share | 32% of cells at most | 2.0% | 7.8% |
-| static IR drop | 0.75% partition, 2.25% top | 0.25% | 1.85% VDD, 1.40% VSS |
-| power on the workload | | 5.70 mW | 143.4 mW, of which 115.1 mW in SRAMs and partitions |
+| SLVT share | 32% of cells at most | 2.0% | 9.5% (7.8%) |
+| static IR drop | 0.75% partition, 2.25% top | 0.25% | 1.86% VDD, 1.39% VSS (1.85%, 1.40%) |
+| power on the workload | | 5.70 mW | 143.99 mW (143.36), of which 115.16 mW in SRAMs and partitions |
 | DRC, LVS, router | no marker beyond a stock block's | clean | clean |
 | buffer at every switching port, slew on every net | Liberty's | met | met |
-| cells | planned 13,400 and 46,300 synthesized; the requirements estimate 26,000 and 18,000 | 13,365 synthesized, 15,364 placed, 71 hold cells | 46,260 synthesized, 71,615 placed, 667 hold cells |
+| cells | planned 13,400 and 46,300 synthesized; the requirements estimate 26,000 and 18,000 | 13,365 synthesized, 15,364 placed, 71 hold cells | 46,260 synthesized, 67,126 placed (71,615), 1,249 hold cells (667) |
 
-The cell counts by class and the block total (133,071 cells against the
-requirements' 122,000) are in `runs/cells.rst`. The reports name the
-commit as ac6af92 with uncommitted changes, which were the whole run's own
-`runs/signoff.csv`.
+The release 1.1 targets of the top, beside release 1.0:
+
+| target (top) | release 1.0 | release 1.1, run of d9dc54a | release 1.1 target |
+|---|---|---|---|
+| placed cells, taps, filler, SRAMs and partitions apart | 71,615 | 67,126, missed (best trial 65,843) | at most 60,500 |
+| core_clk skew through the hierarchy at SS | 83.4 ps | 45.2 ps (41.8 ps at the top's registers, sign-off) | at most 60 ps |
+| core_clk insertion at SS | 518.3 ps | 459.3 ps | at most 595 ps |
+| hold cells from the shift-mode round | 431 | 3 | at most 50 |
+| setup at SS, func | +41.2 ps | +43.9 ps | at least +41.2 ps |
+| power on the workload, in all and the top's own share | 143.36 mW, 28.29 mW | 143.99 mW, 28.83 mW, missed (best trial 28.37 mW) | both lower |
+
+The cell counts by class and the block total (128,582 cells against the
+requirements' 122,000, 133,071 in release 1.0) are in `runs/cells.rst`.
+The reports name the commit as d9dc54a with uncommitted changes, which
+were the whole run's own `runs/signoff.csv`.
 
 ## Status
 
-Release 1.0 is signed off at both levels. One `make signoff` from a clean
-checkout of commit ac6af92 built both levels from RTL to GDS, gave SIGNOFF
-PASS on `wcob_link` and `wcob`, passed every project script and built the
-hand-off views (`runs/wcob/signoff6.rst`). The release bars then gave
-SIGNOFF PASS on both levels on the same databases (`runs/release.rst`), and
-the release notes are `doc/release.rst`. Release 1.0 stays buildable from
-commit 0c08c06. The RTL is frozen at commit dc79859: from there on an RTL
-change needs a reason from a report, a review finding or a failing test.
+Release 1.0 is signed off at both levels (`doc/release.rst`) and stays
+buildable from commit 0c08c06. The RTL is frozen at commit dc79859: from
+there on an RTL change needs a reason from a report, a review finding or a
+failing test.
 
-Release 1.1 is in progress. The top's flow now keeps none of the repair of
-timing-driven global placement, builds planned fanout trees for `scan_en`
-and the word selects, keeps clock tree buffers out of the SRAM channels,
-drives the clock mux's scan input from beside it, and repairs setup to
-30 ps on extracted wires. The partition, RTL, constraints and testbench
-are unchanged. The figures below come from the trial layout P34, which the
-flow of commit 6c7adab builds, with
-`signoff run --only slack,electrical,power,size,placement,goals`. No whole
-sign-off run or release run has judged it yet; `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout and `signoff run --release`
-on both levels come next.
+Release 1.1 reworks the top's layout flow. Global placement keeps none of
+its repair, `scan_en` and the wide word selects get planned fanout trees,
+the clock tree stage keeps its buffers out of the SRAM channels, one buffer
+beside the clock mux drives its scan inputs, and the first ECO round
+repairs setup to 30 ps. The RTL, testbench, constraints and partition are
+those of release 1.0. One `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit d9dc54a built both levels from RTL to GDS, gave
+SIGNOFF PASS on `wcob_link` and `wcob`, passed every project script and
+built the hand-off views with their read-back
+(`runs/wcob/signoff7.rst`). The release bars on the same databases are
+running and are not recorded yet.
 
-| target (top) | release 1.0 | P34 | release 1.1 target |
-|---|---|---|---|
-| placed cells, taps, filler, SRAMs and partitions apart | 71,615 | 67,126 (missed) | at most 60,500 |
-| core_clk skew through the hierarchy at SS | 83.4 ps | 47.7 ps (project report) | at most 60 ps |
-| core_clk insertion at SS | 518.3 ps | 460.1 ps | at most 595 ps |
-| hold cells from the shift-mode round | 431 | 3 | at most 50 |
-| setup at SS, func | +41.2 ps | +43.9 ps | at least +41.2 ps |
-| power on the workload, and the top's own share | 143.4 mW, 28.3 mW | 144.0 mW, 28.8 mW (missed) | both lower |
+Two targets of release 1.1 are missed after more than three attempts each
+(`runs/wcob/repair_rework.rst`). They stand in the sign-off configuration
+as goals without a bound, so every run records them but none judges them.
 
 | closed | open |
 |---|---|
-| specification, interface, review record, protocol models | release 1.1: the whole sign-off run and the release bars on the new flow |
-| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | top cells 67,126 against the target of 60,500: long wires to the SRAMs and partitions, and hold padding by the route stage's setup repair (`signoff/pending`) |
-| release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | top power 28.8 mW against 28.3 mW: flops sized up and longer clock leaves (`signoff/pending`) |
-| repair within global placement dropped, `scan_en` and select trees planned, SRAM channels kept free of clock buffers, shift-mode hold at the partitions (3 cells) | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
-| hand-off views (`make handoff`), read back into a fresh session | the block holds 128,582 cells on P34 against the requirements' estimate of 122,000 |
+| specification, interface, review record, protocol models | release 1.1: the release bars (`signoff run --release`) on the databases of the whole run of d9dc54a |
+| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | top cells 67,126 against the target of 60,500: long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
+| release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | top power 28.83 mW against release 1.0's 28.29 mW: registers sized up by setup repair and longer clock leaves |
+| release 1.1 whole run: both levels SIGNOFF PASS, every project script passing, hand-off views read back | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
+| repair within global placement dropped, `scan_en` and select trees planned, SRAM channels kept free of clock buffers, shift-mode hold at the partitions (3 cells) | the block holds 128,582 cells against the requirements' estimate of 122,000 |
 | Gray-bus, latency, Vt, clock (with leaf slews), cell and floorplan reports, flat timing | the SRAMs have only a typical timing view, timed with a 10% derate |
 
 ## Building and testing
@@ -111,7 +114,7 @@ targets:
 | `make link`, `make top` | synthesis, floorplan and placement of a level, with its checks |
 | `make model` | the two Murphi protocol models (needs `apt-get install rumur`), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's reports and checks, and `make handoff`; 3 hours 19 minutes with eight threads for commit ac6af92, most of it the top's timing audit |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's reports and checks, and `make handoff`; 3 hours 18 minutes with eight threads for commit d9dc54a, most of it the top's timing audit |
 | `make report-paths`, `make report-repair` | the top's worst setup paths, earliest and latest core_clk sinks, and repair cells by the step that added them (analysis, not judged) |
 | `make handoff` | the views of both levels from their final layouts, with the Gray-bus, clock and latency reports and a manifest, in `build/handoff/`, and a read-back check of the top's abstract and timing models |
 
