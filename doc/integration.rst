@@ -329,7 +329,8 @@ them is timed with a 10% derate, and every figure that rests on them is an
 estimate. Their powers above are estimates too.
 
 Both levels passed every check of the sign-off command in the whole run
-of commit d9dc54a (SIGNOFF PASS, ``runs/wcob/signoff7.rst``). The top drew
+of commit d9dc54a (SIGNOFF PASS, ``runs/wcob/signoff7.rst``), and again at
+the release bars on the same databases (``runs/release_1_1.rst``). The top drew
 143.99 mW on the workload, 115.16 mW of it in the SRAMs and partitions,
 and its static drop was 1.86% on ``VDD`` (13.0 mV) and 1.39% on ``VSS``.
 

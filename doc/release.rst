@@ -7,9 +7,10 @@ Release 1.1
 Release 1.1 gives back part of the cells and setup margin that the top's
 layout spent in release 1.0 without a functional reason, and brings the
 top's clock skew and its shift-mode hold cells well inside their targets.
-Only the top's layout flow changed. The RTL, the testbench, the
-constraints, the locked limits and the partition's layout are those of
-release 1.0, and release 1.0 stays buildable from commit 0c08c06.
+Its commit is the one that completes this section. Only the top's layout
+flow changed. The RTL, the testbench, the constraints, the locked limits
+and the partition's layout are those of release 1.0, and release 1.0
+stays buildable from commit 0c08c06.
 
 What changed
 ~~~~~~~~~~~~
@@ -46,7 +47,19 @@ stage, built both levels from RTL to GDS, gave SIGNOFF PASS on both, passed
 every project report and check and built the hand-off views with their
 read-back (3 h 18 min, ``runs/wcob/signoff7.rst``). Its top came out the
 same as the trial layout P34 and its partition the same as release 1.0.
-The release bars on those databases are running and are not recorded yet.
+The release bars were then run on those databases from a checkout of
+commit c1101cd, which adds the whole run's ``runs/signoff.csv`` and
+changes nothing else (``runs/release_1_1.rst``).
+
+============ ============================ ===================================
+level        whole run of d9dc54a         release bars, same databases
+============ ============================ ===================================
+wcob_link    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks, 13 min
+wcob         SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks, 2 h 30 min
+============ ============================ ===================================
+
+Nothing stood on the pending lists, and the release run's figures came out
+the same as those of the whole run.
 
 Results
 ~~~~~~~
@@ -114,6 +127,9 @@ What was not run
 - The two protocol models (``make model``) were not run for this release.
 - The cause of the 2.5 ps between the clock report's skew on P34 and on
   the whole run was not looked for.
+- The hand-off views are those that the whole run of d9dc54a built and
+  read back, and the project's reports were not run again for the release
+  commit.
 
 Release 1.0
 -----------

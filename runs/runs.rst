@@ -61,6 +61,8 @@ P34 wcob      sign-off, partial  +43.9 ps     0         +5.0 ps  n/a      0     
 L10 wcob_link sign-off, PASS     +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   commit d9dc54a, clean checkout
 P35 wcob      ECO, final         +37.5 ps     0         +6.0 ps  n/a      0      67,126 cells      commit d9dc54a, clean checkout
 P36 wcob      sign-off, PASS     +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      commit d9dc54a, clean checkout
+L11 wcob_link release, PASS      +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   layout of L10, commit c1101cd
+P37 wcob      release, PASS      +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      layout of P36, commit c1101cd
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -114,3 +116,7 @@ L10 to P36 are the whole run of commit d9dc54a from a clean checkout, the
 sign-off run of release 1.1 (runs/wcob/signoff7.rst). Its flow is that of
 commit 6c7adab, and its top came out the same as P34 and its partition the
 same as L8.
+
+L11 and P37 are the release bars of release 1.1 on the databases of L10
+and P36, from a checkout of commit c1101cd, which adds the whole run's
+``runs/signoff.csv`` to d9dc54a (runs/release_1_1.rst).

@@ -16,7 +16,8 @@ under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 Release 1.1. The figures come from the whole sign-off run of commit
 d9dc54a from a clean checkout (`make signoff SIGNOFF_ARGS=--record`,
 `runs/wcob/signoff7.rst`): sign-off figures from its `runs/signoff.csv`
-and report, and the flat timing, clock, Gray-bus, latency, Vt and cell
+and report, which the release bars on the same databases gave again
+(`runs/release_1_1.rst`), and the flat timing, clock, Gray-bus, latency, Vt and cell
 figures from the project's reports of that run, copied under
 `runs/reports/`. Where release 1.0 (whole run of commit ac6af92) differs,
 its figure follows in brackets. The partition's layout and figures are
@@ -25,7 +26,7 @@ those of release 1.0.
 | target | limit | wcob_link | wcob |
 |---|---|---|---|
 | sign-off command, whole run of d9dc54a | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
-| sign-off command, release bars | SIGNOFF PASS | not yet run on this layout | not yet run on this layout |
+| sign-off command, release bars on the same databases | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
 | core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +63.0 ps | +43.9 ps (+41.2) |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps at FF | +5.0 ps at FF in both modes (+4.7) |
 | flat timing across the hierarchy | 941 ps | | +34.3 ps setup at SS (+40.7), +3.8 ps hold at FF, +25.2 ps hold across the partition pins (+33.2) |
@@ -78,19 +79,24 @@ those of release 1.0. One `make signoff SIGNOFF_ARGS=--record` from a
 clean checkout of commit d9dc54a built both levels from RTL to GDS, gave
 SIGNOFF PASS on `wcob_link` and `wcob`, passed every project script and
 built the hand-off views with their read-back
-(`runs/wcob/signoff7.rst`). The release bars on the same databases are
-running and are not recorded yet.
+(`runs/wcob/signoff7.rst`). The release bars (`signoff run --release`)
+then gave SIGNOFF PASS on both levels on the same databases, with every
+figure the same as in the whole run (`runs/release_1_1.rst`). The release
+notes are `doc/release.rst`.
 
-Two targets of release 1.1 are missed after more than three attempts each
+Both levels are signed off at release 1.1. Two of its own targets, the
+top's cell count and power, are missed after more than three attempts each
 (`runs/wcob/repair_rework.rst`). They stand in the sign-off configuration
-as goals without a bound, so every run records them but none judges them.
+as goals without a bound, so every run records them but none judges them,
+and the release notes list them with their causes. Every locked limit is
+met.
 
 | closed | open |
 |---|---|
-| specification, interface, review record, protocol models | release 1.1: the release bars (`signoff run --release`) on the databases of the whole run of d9dc54a |
-| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | top cells 67,126 against the target of 60,500: long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
-| release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | top power 28.83 mW against release 1.0's 28.29 mW: registers sized up by setup repair and longer clock leaves |
-| release 1.1 whole run: both levels SIGNOFF PASS, every project script passing, hand-off views read back | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
+| specification, interface, review record, protocol models | release 1.1 target missed: top cells 67,126 against 60,500 (best trial 65,843), from long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
+| RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | release 1.1 target missed: top power 28.83 mW against release 1.0's 28.29 mW (best trial 28.37 mW), from registers sized up by setup repair and longer clock leaves |
+| release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
+| release 1.1: both levels SIGNOFF PASS in one whole run, every project script passing, hand-off views read back, and SIGNOFF PASS at the release bars | flat hold across the partition pins +25.2 ps (+33.2 in release 1.0) and flat setup +34.3 ps (+40.7), both positive |
 | repair within global placement dropped, `scan_en` and select trees planned, SRAM channels kept free of clock buffers, shift-mode hold at the partitions (3 cells) | the block holds 128,582 cells against the requirements' estimate of 122,000 |
 | Gray-bus, latency, Vt, clock (with leaf slews), cell and floorplan reports, flat timing | the SRAMs have only a typical timing view, timed with a 10% derate |
 
