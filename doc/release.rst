@@ -107,9 +107,11 @@ Other open items
 
 - The top holds 1,249 hold cells against release 1.0's 667, 1,082 of
   them from the route stage's setup repair (above).
-- Flat setup at SS fell from +40.7 to +34.3 ps, on a path from a
-  partition output into the top, and flat hold across the partition pins
-  from +33.2 to +25.2 ps. Both stay positive.
+- Flat setup at SS fell from +40.7 to +34.3 ps, 9.6 ps below the top's
+  own sign-off figure, and flat hold across the partition pins from +33.2
+  to +25.2 ps. Both stay positive. Paths across the partition pins keep
+  146 ps of setup or more, so the worst flat path lies inside one level,
+  and it was not traced.
 - The SRAMs have only a typical timing view, timed at every corner with a
   10% derate, and their power is an estimate.
 - The block holds 128,582 placed cells against the requirements' estimate

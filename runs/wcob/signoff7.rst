@@ -116,10 +116,12 @@ and 0.8 ps below the figures that ``make report-clock`` gave on the trial
 database of P34 (47.7 and 460.1 ps). The cause of that difference was not
 looked for.
 
-Flat setup at SS is now below the top's own figure, because the worst flat
-path runs from a partition output into the top (+34.3 ps against the
-top's +43.9 ps on its timing view), and the flat hold margin across the
-partition pins fell by 8 ps. Both stay positive, and neither is a limit of
+Flat setup at SS (+34.3 ps) is now 9.6 ps below the top's own sign-off
+figure, where release 1.0 had them 0.5 ps apart. The flat report gives the
+worst slack of each clock and the worst paths across the partition pins,
+and those paths keep 146 ps or more, so the worst flat path lies inside
+one level. It was not traced. The flat hold margin across the partition
+pins fell by 8 ps. Both figures stay positive, and neither is a limit of
 the sign-off command.
 
 The project's checks in the same run all passed: the cell report at every
