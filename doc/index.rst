@@ -20,6 +20,7 @@ document                                                 contents
                                                          guarantee
 `Timing and floorplan reports <reports.rst>`_            the Gray-bus, clock, flat-timing and threshold reports that
                                                          the sign-off command does not make
-`Cuphea-WCOB release 1.0 <release.rst>`_                 the release commit, its sign-off, figures, open items and
+`Cuphea-WCOB releases <release.rst>`_                    each release's commit, sign-off, figures, open items and
                                                          what was not run
+`Release 1.2 ECO <eco.rst>`_                             how release 1.2's change is made on release 1.1's routed top
 ======================================================== ===============================================================

@@ -292,11 +292,24 @@ source holds back at that time, and holds that offer until it is taken, even
 if an older transfer becomes free to leave in the meantime.
 
 Gap status. While a source's head slot is empty and any of its other slots is
-full, the source's gap timer counts cycles. When it reaches 1,024 the source's
-bit in ``GAP_STATUS`` is set. The timer restarts from 0 whenever that
-condition ends, and also each time it reaches 1,024, so a gap that stays open
-after its bit is cleared sets the bit again 1,024 cycles later. The bit stays
-set until a configuration write of 1 to it.
+full, the source's gap timer counts cycles. The count of a cycle is the
+number of counting cycles since the timer last restarted, that cycle
+included. In a cycle whose count is equal to or above the limit held in
+``GAP_LIMIT``, the source's bit in ``GAP_STATUS`` is set at the edge that ends
+the cycle, and the timer restarts from 0 at that edge. The timer also
+restarts whenever the condition ends. A gap that stays open after its bit is
+cleared therefore sets the bit again a limit's worth of cycles after the
+previous set, not after the clear. The bit stays set until a configuration
+write of 1 to it. The limit resets to 1,024, so with ``GAP_LIMIT`` never
+written a gap open for 1,024 cycles sets its bit, as in release 1.1.
+
+A write to ``GAP_LIMIT`` changes no timer. From the cycle after the write the
+new limit governs every timer's compare, and each timer keeps its count. A
+limit written below or at a timer's next count sets that source's bit at the
+end of the first counting cycle after the write. A limit written above it
+sets the bit once the count reaches the new limit, so the time is still
+measured from the timer's last restart. In the cycle of the write itself the
+old limit governs.
 
 Configuration registers
 -----------------------
@@ -304,16 +317,21 @@ Configuration registers
 Requests from the four links are served one per cycle, in round-robin order
 between links. Each gets one response on the response port, with its link
 and tag. A read of an unlisted address returns 0, and a write to it does
-nothing. Addresses are register numbers.
+nothing. Addresses are register numbers. A request is carried out at the
+edge at which its response enters the two-entry response queue. A read
+returns the registers as they stood just before that edge, and a write
+changes them at that edge. With ``config_rsp_ready`` high and the queue empty,
+this is the edge after which ``config_rsp_valid`` first shows the response.
 
 ========= ================ ====== ===============================================================
 address   register         access content
 ========= ================ ====== ===============================================================
-0x00      ``IDENT``        RO     ``32'h5743_0001``
+0x00      ``IDENT``        RO     ``32'h5743_0002`` (release 1.1: ``32'h5743_0001``)
 0x01      ``SCRATCH``      RW     32 bits with no effect, for testing the configuration path
-0x02      ``GAP_STATUS``   RW1C   bit s: source s has had a gap open for 1,024 cycles
+0x02      ``GAP_STATUS``   RW1C   bit s: source s has had a gap open for ``GAP_LIMIT`` cycles
 0x03      ``LINK_STATUS``  RO     bit L: link L aligned; bit 4+L: link L has seen a restart
 0x04      ``SLOT_DROPS``   RW     stores dropped outside the window or at a full slot
+0x05      ``GAP_LIMIT``    RW     cycles a gap stays open before its bit is set, 1 to 1,024 in bits [10:0]
 0x10+8L   ``CRC_ERRORS``   RW     link L: packets dropped for CRC or type
 0x11+8L   ``ALIGN_LOSS``   RW     link L: alignment losses
 0x12+8L   ``OVERFLOWS``    RW     link L: lane words lost to a full buffer
@@ -323,6 +341,13 @@ address   register         access content
 
 Counters are 16 bits, read as bits [15:0], and stop at 65,535. A write of any
 value sets a counter to 0. A dropped configuration request gets no response.
+
+``GAP_LIMIT`` resets to 1,024 and reads with zeros above bit 10. A write
+whose 32-bit data lies from 1 to 1,024 sets it. Any other write (0, above
+1,024, or with a bit set above bit 10) leaves it unchanged, and gets the
+usual write response. Software reads the register back to see whether a
+write was taken. Release 1.1 has no ``GAP_LIMIT``: its address 0x05 reads 0
+and ignores writes, and its limit is fixed at 1,024.
 
 Meeting requests
 ----------------
@@ -337,7 +362,18 @@ a commit read and a write meet at a bank       the read goes first; a write refu
 two links carry the same slot                  the first written fills it; the second finds it full and is dropped
 a store into a full slot                       dropped and counted in ``SLOT_DROPS``
 configuration requests from four links         served one per cycle, round-robin between links; order free
-gap timer reaches 1,024 as a clear is written  the bit stays set
+gap timer reaches its limit as a clear lands   the bit stays set
+limit written as a timer reaches the old one   the old limit governs that cycle: the bit is set and the timer
+                                               restarts, and the new limit times the next set
+limit written at or below a timer's count      the bit is set at the end of the first counting cycle after the
+                                               write, and the timer restarts
+limit written one above a timer's count        the same, because the next cycle's count equals the limit
+limit written further above a timer's count    the bit is set when the count, from the timer's last restart,
+                                               reaches the new limit
+limit written at the edge that ends a gap      the timer restarts from 0, and the new limit times the next gap
+limit written outside 1 to 1,024               the limit and every timer are unchanged, and the write gets its
+                                               response
+limit written from two links                   carried out one per cycle in round-robin order; the later one stays
 counter event in the cycle of a write          the counter is set to the events of that cycle (0 to 4)
 two transfers of one source on both ports      the older leaves first, whatever the ports' ready
 ============================================== =====================================================================
@@ -348,7 +384,8 @@ Resets
 ========================= ================================================================================
 reset                     effect
 ========================= ================================================================================
-``core_rst_n``            clears every slot, head, queue, counter and status bit of the block and the links.
+``core_rst_n``            clears every slot, head, queue, counter, timer and status bit of the block and the
+                          links, and returns ``GAP_LIMIT`` to 1,024.
                           Assertion and release both take effect at a ``core_clk`` edge: outputs are low from
                           the third edge after the pin falls, the block leaves reset at the fourth edge after
                           it rises, and the links two cycles later.

@@ -15,6 +15,14 @@ behaviour and the latency limit) is given in the Cuphea-WCOB interface page
 and is not repeated here. This page explains how the block is built and why
 its sizes are what they are.
 
+This page describes release 1.2. It differs from release 1.1 only in the
+register block and the tracker of the top. A configuration register,
+``GAP_LIMIT``, sets the number of cycles after which an open gap is
+reported, and ``IDENT`` reads ``32'h5743_0002``. Release 1.1 reports a gap
+after a fixed 1,024 cycles and reads ``32'h5743_0001``. Release 1.2 is built
+as an ECO on release 1.1's routed top, so its RTL and layout scripts are
+release 1.1's with a patch (the release notes say how).
+
 Levels and names
 ----------------
 
@@ -174,7 +182,8 @@ head check          run cut and 16-way round-robin, one cycle
 commit              read registers, merge, an output buffer of four columns of three
                     entries, two home-port registers
 release             one message per committed run on the credit port
-register block      configuration requests of four links in round-robin order
+register block      configuration requests of four links in round-robin order, the gap
+                    limit
 =================== ======================================================================
 
 The store interface between partition and top carries a full store in one
@@ -319,10 +328,15 @@ Gap timer
 ---------
 
 While a source's head slot is empty and any of its other slots is full, its
-timer counts core cycles. At 1,024 the source's bit in ``GAP_STATUS`` is set
-and stays set until the sender clears it. The sender keeps every store until
-it is released, and when it reads a set gap bit it sends the oldest unreleased
-store of that source again. Stores lost to a CRC error or a lane reset are
+timer counts core cycles. When the count reaches the limit in ``GAP_LIMIT``
+the source's bit in ``GAP_STATUS`` is set and stays set until the sender
+clears it, and the timer starts again. The limit resets to 1,024 and software
+can lower it to as little as 1, where a fabric's retry loop is shorter than
+1,024 cycles and the sender should learn of a gap sooner. The interface page
+gives the register and what a write does to timers that are counting.
+
+The sender keeps every store until it is released, and when it reads a set
+gap bit it sends the oldest unreleased store of that source again. Stores lost to a CRC error or a lane reset are
 recovered this way. A copy that arrives after the first finds its slot full,
 or behind the head, and is dropped and counted.
 
