@@ -18,6 +18,7 @@ TOP_SETUP := $(FLOW_COMMON) flow/wcob/setup.tcl constraints/wcob.func.sdc
 -include flow/wcob/route.mk
 -include scripts/reports.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: all link top synth-link floorplan-link place-link abstract-link constraints-link equiv-link \
 	check-link synth-top floorplan-top place-top constraints-top equiv-top check-top check-cases ci-flow \
