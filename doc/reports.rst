@@ -67,6 +67,12 @@ sign-off run in ``build/signoff/<level>/`` was made from the same
 the scratch files were written from another layout than the one it would
 read, which happens when a stage is rebuilt in between.
 
+The two extractions read one routed database differently. On the top of
+commit d9dc54a the clock report gave 45.2 ps of ``core_clk`` skew on the
+sign-off run's extraction and 47.7 ps on the layout tool's, so the clock
+report names the extraction in each judged line, and figures compare only
+on the same one.
+
 Clocks are propagated once every level that a report reads has its tree (a
 ``4_cts`` or later stage). Before that they are ideal, and the clock report
 has nothing to measure, so it fails.
@@ -143,10 +149,36 @@ unrelated clocks. The lane resets are bounded at the partition pins, which
 are no timing nodes in a flat read, so they are left to each level's own
 checks.
 
+The top's constraints count the port budgets from the register at the mean
+clock arrival of the registers (``at_mean_arrival``). The top's sign-off,
+its flow and its hand-off constraints read the partitions as macros, whose
+registers that mean leaves out. Read flat, the partitions' 11,724 registers
+would count too, and on the top of commit d9dc54a that moved the
+``core_clk`` budgets 7.4 ps later at SS, so that flat setup read 7.4 ps
+worse on the ready inputs. The flat read therefore takes the mean over the
+top's own registers (``top_registers_only`` in
+``scripts/report_common.tcl``), and the report names the register and its
+late arrival. The layout tool also counts the delay of two inputs of one
+cell that switch together, which the sign-off timer does not. Both inputs
+of the ``core_clk`` mux carry the clock, so every late ``core_clk`` arrival
+of a flat read is about 3 ps later at SS than at sign-off. That falls in the
+common clock path of register-to-register paths, but the ready inputs count
+from a late arrival, so flat setup on them reads about 2 ps under sign-off.
+
+The timer counts every output pin without parasitics, also those that
+drive no other pin and so have no wire: on the top of commit d9dc54a these
+are the 2,027 unused carry outputs (``CON``) of full adders, 55 in the top
+and 493 in each partition copy. The report lists them by level and cell
+pin, and fails for any driver of a load without parasitics, or with them
+only in part. The nets on both sides of a partition pin are read as one
+net, from the top's parasitics and the partition's.
+
 For each partition the five worst paths through its ``store_*``,
 ``config_*`` and ``status_*`` pins are listed in each direction (``out``
-from the partition into the top, ``in`` from the top into it). These are
-listed, not judged, because they also appear in the clock's totals.
+from the partition into the top, ``in`` from the top into it), followed by
+the worst of each direction over the four partitions. These are listed, not
+judged, because they also appear in the clock's totals. Each table of
+clocks is followed by its worst path.
 
 Lane-to-core latency
 --------------------
@@ -292,7 +324,10 @@ stage in a copy of the partition netlist with
 ``tests/cases/gray_bus_renamed.sed`` and checks that the Gray-bus report
 fails to find that bit. The flat read places the renamed netlist in all
 four partitions, so the bit is missing from each copy and 28 of 32 buses
-are measured.
+are measured. Last, it gives the output net of the partition register
+``u_decode.config_loaded`` a name that the partition's parasitics lack,
+and checks that the flat timing report fails with one driver of a load
+without parasitics in each copy.
 
 ``make report-cells-case``, which ``make check-cases`` and so CI run, reads
 ``tests/cases/cells_unclassed.def`` with its own small netlist

@@ -162,6 +162,11 @@ say "Arrivals are those of the rising edge at register and SRAM clock pins,"
 say "counted from the clock's port, with the derates of the constraints taken"
 say "off, so each figure is the tree's own at this corner."
 say ""
+say "Every judged figure names the extraction it rests on: the sign-off run's,"
+say "or the layout tool's own where no sign-off run matches the layout. The same"
+say "routed database reads differently on the two, so figures compare only on"
+say "the same one."
+say ""
 say "Input slews are rising ones at the input of the clock tree buffers: the"
 say "worst of the leaf buffers, which drive register or SRAM clock pins, and"
 say "the worst of any level, with the sinks reached through each. They point"
@@ -174,6 +179,7 @@ say "wcob_link"
 say "layout:     [dict get $views layout] ([dict get $views stage])"
 say "netlist:    [dict get $views netlist]"
 say "parasitics: [dict get $views origin]"
+set extraction [extraction_name $views]
 unset_timing_derate
 if {[dict get $views stage] eq "placed"} {
     say [judge 1 0 "wcob_link has no clock tree yet, so nothing is measured"]
@@ -190,9 +196,9 @@ if {[dict get $views stage] eq "placed"} {
         say [figure_row $clock $figures]
         if {[string match rx_clk* $clock]} {
             say [judge [dict get $figures max] $limit(rx_insertion) \
-                [format "%s insertion %.1f ps, limit %s" $clock [dict get $figures max] $limit(rx_insertion)]]
+                [format "%s insertion %.1f ps, limit %s, %s" $clock [dict get $figures max] $limit(rx_insertion) $extraction]]
             say [judge [expr {[dict get $figures max] - [dict get $figures min]}] $limit(rx_skew) \
-                [format "%s skew %.1f ps, limit %s" $clock [expr {[dict get $figures max] - [dict get $figures min]}] $limit(rx_skew)]]
+                [format "%s skew %.1f ps, limit %s, %s" $clock [expr {[dict get $figures max] - [dict get $figures min]}] $limit(rx_skew) $extraction]]
         }
         lappend slews {*}[slew_rows $clock [tree_buffers $clock $sinks]]
     }
@@ -211,6 +217,7 @@ say "top layout:        [dict get $flat top layout] ([dict get $flat top stage])
 say "top parasitics:    [dict get $flat top origin]"
 say "partition layout:  [dict get $flat link layout] ([dict get $flat link stage])"
 say "partition parasitics, read under u_link0 to u_link3: [dict get $flat link origin]"
+set extraction [extraction_name [dict get $flat top] [dict get $flat link]]
 unset_timing_derate
 if {"placed" in [list [dict get $flat top stage] [dict get $flat link stage]]} {
     say [judge 1 0 "a level has no clock tree yet, so nothing is measured"]
@@ -243,9 +250,9 @@ if {"placed" in [list [dict get $flat top stage] [dict get $flat link stage]]} {
     say [figure_row "all core_clk sinks" $all]
     if {![llength $all]} { set all [dict create min 0.0 max 0.0] }
     say [judge [dict get $all max] $limit(core_insertion) \
-        [format "core_clk insertion %.1f ps, limit %s" [dict get $all max] $limit(core_insertion)]]
+        [format "core_clk insertion %.1f ps, limit %s, %s" [dict get $all max] $limit(core_insertion) $extraction]]
     say [judge [expr {[dict get $all max] - [dict get $all min]}] $limit(core_skew) \
-        [format "core_clk skew %.1f ps, limit %s" [expr {[dict get $all max] - [dict get $all min]}] $limit(core_skew)]]
+        [format "core_clk skew %.1f ps, limit %s, %s" [expr {[dict get $all max] - [dict get $all min]}] $limit(core_skew) $extraction]]
     say ""
     say "core_clk at the partition pins"
     foreach item $pin_arrivals {

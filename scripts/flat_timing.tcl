@@ -36,10 +36,84 @@ foreach partition {0 1 2 3} {
     }
 }
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+# The register that each clock's port budgets count from, and its late
+# arrival at this corner. Clocks that reach no register of the top's own count
+# from their edge.
+proc port_references {} {
+    set named {}
+    set edge {}
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set budget [top_registers_only { at_mean_arrival $clock }]
+        set at [lsearch -exact $budget -reference_pin]
+        if {$at < 0} {
+            lappend edge $clock
+            continue
+        }
+        set pin [lindex $budget $at+1]
+        lappend named [format "%s from %s (%.1f ps)" $clock [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    lappend named "[llength $edge] other clocks from their edge"
+    return [join $named "; "]
+}
+
+# The leaf pins other than a driver on the net that it drives, through the
+# partition pins
+proc driven_pins {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return {} }
+    set pins {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[get_full_name $other] ne [get_full_name $pin]} { lappend pins $other }
+    }
+    $iterator finish
+    return $pins
+}
+
+# parasitics
+# The timer counts every output pin without parasitics, also those that drive
+# nothing: no net, or a net with no other pin and so no wire. Those have
+# nothing to annotate. On the top of commit d9dc54a they are the 2,027 carry
+# outputs (CON) of full adders that synthesis left unused. A driver of a net
+# with loads but without parasitics, or with them only in part, fails. The
+# nets on both sides of a partition pin are read as one, from the top's
+# parasitics and the partition's.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set listed [dict create unannotated {} partial {}]
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {Found ([0-9]+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+        set section [dict get {unannotated unannotated {partially unannotated} partial} $kind]
+        set found($section) $count
+    } elseif {[string trim $line] ne "" && $section ne ""} {
+        dict lappend listed $section [string trim $line]
+    }
+}
+if {![info exists found(unannotated)] || ![info exists found(partial)]} {
     error "report_parasitic_annotation printed no count of unannotated drivers"
+}
+foreach section {unannotated partial} {
+    if {[llength [dict get $listed $section]] != $found($section)} {
+        error "report_parasitic_annotation counted $found($section) $section drivers and listed [llength [dict get $listed $section]]"
+    }
+}
+set unannotated $found(unannotated)
+set partial $found(partial)
+# drivers of nothing, by level and by cell pin
+set netless_levels [dict create]
+set netless_pins [dict create]
+set netted {}
+foreach name [dict get $listed unannotated] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [llength [driven_pins $pin]]} {
+        lappend netted $name
+        continue
+    }
+    set level [lindex [split $name /] 0]
+    if {$level ni $::flat_partitions} { set level top }
+    dict incr netless_levels $level
+    dict incr netless_pins "[get_property [get_property $pin instance] ref_name]/[get_property $pin lib_pin_name]"
 }
 
 say "Flat timing of wcob with u_link0 to u_link3 resolved, $corner corner ([corner_tag $corner])"
@@ -52,12 +126,28 @@ say "partition parasitics, read under u_link0 to u_link3: [dict get $flat link o
 say "constraints:       constraints/wcob.func.sdc, and for each copy the partition's crossing"
 say "                   bounds ($bound(into_core) and $bound(into_lane) ps, no hold check)"
 say "clocks:            [dict get $flat clocks]"
-say "drivers without parasitics: $unannotated, partly without: $partial"
+say "port budgets:      [port_references]"
 say "limits:            $limits_origin: setup slack at least $limit(setup_slack) ps, hold slack at least $limit(hold_slack) ps"
+say ""
+say "drivers without parasitics: $unannotated, partly without: $partial"
+set netless [expr {$unannotated - [llength $netted]}]
+if {$netless} {
+    say "  of them $netless drive no other pin, so have no wire to annotate:"
+    say "  [join [lmap level [lsort [dict keys $netless_levels]] { string cat $level " " [dict get $netless_levels $level] }] {, }]"
+    say "  [join [lmap pin [lsort [dict keys $netless_pins]] { string cat $pin " " [dict get $netless_pins $pin] }] {, }]"
+}
+say [judge [llength $netted] 0 "drivers of a load without parasitics: [llength $netted]"]
+foreach name [lrange $netted 0 9] { say "     $name" }
+say [judge $partial 0 "drivers with parasitics in part: $partial"]
+foreach name [lrange [dict get $listed partial] 0 9] { say "     $name" }
 say ""
 say "The lane resets are bounded at the partition pins by the top and from"
 say "those pins by the partition. A flat read has no timing node there, so the"
 say "resets are left to the checks of each level."
+say ""
+say "Port budgets count from the register at the mean clock arrival of the"
+say "top's own registers, as at the top's sign-off, where the partitions are"
+say "macros. Arrivals are late ones, with the derates of the constraints."
 say ""
 
 proc slack_table {check} {
@@ -96,6 +186,8 @@ proc slack_table {check} {
         if {[string match FAIL* $result]} { lappend failed "worst $name path: [dict get $worst_path $name]" }
     }
     foreach line $failed { say $line }
+    set first [lindex [lsort -real -stride 2 -index 1 $worst] 0]
+    say [format "worst %s path: %s, %.1f ps, %s" $check $first [dict get $worst $first] [dict get $worst_path $first]]
     say ""
 }
 
@@ -104,6 +196,7 @@ proc boundary_paths {check} {
     set delay [dict get {setup max hold min} $check]
     say "$check, worst paths across the partition pins (store, config and status)"
     say [format "%-8s %-4s %9s  %s" partition side slack_ps "startpoint -> endpoint"]
+    set worst [dict create]
     foreach partition {0 1 2 3} {
         set pins [get_pins "u_link$partition/store_* u_link$partition/config_* u_link$partition/status_*"]
         foreach side {output input} label {out in} {
@@ -123,7 +216,15 @@ proc boundary_paths {check} {
             }
             foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$limit(paths) - 1}]] {
                 say [format "%-8s %-4s %9.1f  %s -> %s" u_link$partition $label {*}$row]
+                if {![dict exists $worst $label] || [lindex $row 0] < [lindex [dict get $worst $label] 0]} {
+                    dict set worst $label [list [lindex $row 0] u_link$partition]
+                }
             }
+        }
+    }
+    foreach label {out in} {
+        if {[dict exists $worst $label]} {
+            say [format "worst %s across the partition pins, %s: %.1f ps at %s" $check $label {*}[dict get $worst $label]]
         }
     }
     say ""

@@ -113,7 +113,8 @@ proc level_views {level corner} {
     if {[regexp {^(6_final|final)\.} [file tail $layout]] && [file exists $netlist] && [file exists $spef]
         && [same_file build/$level/final.def $run/layout/final.def]} {
         return [dict create netlist $netlist spef $spef layout $layout stage [layout_stage $layout] \
-            origin "extracted by the sign-off run $run ([file tail $spef]), whose DEF equals build/$level/final.def"]
+            origin "extracted by the sign-off run $run ([file tail $spef]), whose DEF equals build/$level/final.def" \
+            extraction "sign-off extraction"]
     }
     set record $scratch/$level.origin
     if {![file exists $record]} {
@@ -126,7 +127,17 @@ proc level_views {level corner} {
         error "$record was written from another layout than $layout: run scripts/level_parasitics.tcl again"
     }
     dict create netlist $scratch/$level.v spef $scratch/$level.spef layout $layout stage [layout_stage $layout] \
-        origin $origin
+        origin $origin extraction [expr {[layout_stage $layout] eq "routed" ? "layout tool's extraction" : "placement estimate"}]
+}
+
+# The extraction that a figure rests on, in a few words. The same routed
+# database reads differently on the sign-off run's extraction and on the
+# layout tool's own (45.2 and 47.7 ps of core_clk skew on the top of commit
+# d9dc54a), so every judged clock figure names it.
+proc extraction_name {args} {
+    set names [lsort -unique [lmap views $args { dict get $views extraction }]]
+    if {[llength $names] == 1} { return [lindex $names 0] }
+    return "top on the [dict get [lindex $args 0] extraction], partitions on the [dict get [lindex $args 1] extraction]"
 }
 
 proc same_file {first second} {
@@ -216,7 +227,14 @@ proc load_level {level corner} {
     return $views
 }
 
-# The top with each partition instance resolved to the partition's netlist
+# The top with each partition instance resolved to the partition's netlist.
+# The top's constraints count its port budgets from the register at the mean
+# clock arrival (at_mean_arrival), and the top's sign-off, its flow and its
+# hand-off constraints take that mean over the top's own registers, with the
+# partitions as macros. Read flat, the same constraints would count from the
+# mean of every register through the hierarchy, which on the top of commit
+# d9dc54a is a register 7.4 ps later at SS. So the partitions' registers are
+# kept out of that mean here too.
 proc load_flat {corner} {
     set top [timing_views wcob $corner]
     set link [timing_views wcob_link $corner]
@@ -224,9 +242,30 @@ proc load_flat {corner} {
     read_verilog [dict get $link netlist]
     link_design wcob
     read_flat_parasitics $top $link
-    set clocks [read_constraints constraints/wcob.func.sdc [list [dict get $top stage] [dict get $link stage]]]
+    set clocks [top_registers_only {
+        read_constraints constraints/wcob.func.sdc [list [dict get $top stage] [dict get $link stage]]
+    }]
     read_flat_parasitics $top $link
     dict create top $top link $link clocks $clocks
+}
+
+# Runs a script in the caller's scope with all_registers giving only the
+# registers and pins outside the partition instances of a flat read
+proc top_registers_only {script} {
+    set ::flat_partitions [lmap cell [get_cells -quiet -filter "is_hierarchical == true"] { get_full_name $cell }]
+    rename ::all_registers ::flat_all_registers
+    proc ::all_registers {args} {
+        lmap object [::flat_all_registers {*}$args] {
+            if {[lindex [split [get_full_name $object] /] 0] in $::flat_partitions} continue
+            set object
+        }
+    }
+    try {
+        uplevel 1 $script
+    } finally {
+        rename ::all_registers {}
+        rename ::flat_all_registers ::all_registers
+    }
 }
 
 proc read_flat_parasitics {top link} {

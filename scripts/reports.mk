@@ -107,3 +107,15 @@ report-cases: report-views-link report-views-top
 		$(call layout_run,scripts/gray_bus_report.tcl,$(REPORT_SCRATCH)/case_gray_bus_renamed.log); then \
 		echo "scripts/gray_bus_report.tcl passed a netlist without u_lane3.u_read_gray_sync.stage1[2]"; exit 1; fi
 	grep -H 'FAIL' $(REPORT_SCRATCH)/case_gray_bus_renamed.rpt
+	net=$$(sed -n "$(FLAT_CASE_REGISTER),/;/s/.*\.QN(\([^)]*\)).*/\1/p" $(REPORT_SCRATCH)/wcob_link.v); \
+	test -n "$$net" || { echo "$(REPORT_SCRATCH)/wcob_link.v has no register u_decode.config_loaded"; exit 1; }; \
+	sed "s/\b$$net\b/$${net}_cut/g" $(REPORT_SCRATCH)/wcob_link.v > $(REPORT_SCRATCH)/flat_net_cut.v
+	if CORNER=fast LINK_NETLIST=$(REPORT_SCRATCH)/flat_net_cut.v REPORT=$(REPORT_SCRATCH)/case_flat_net_cut.rpt \
+		$(call layout_run,scripts/flat_timing.tcl,$(REPORT_SCRATCH)/case_flat_net_cut.log); then \
+		echo "scripts/flat_timing.tcl passed a partition netlist with a net that its parasitics lack"; exit 1; fi
+	grep -H 'FAIL drivers of a load' $(REPORT_SCRATCH)/case_flat_net_cut.rpt
+
+# The flat timing case gives the net of one register's output a name that the
+# partition's parasitics lack, so that each copy has one driver of a load
+# without parasitics
+FLAT_CASE_REGISTER := /u_decode\.config_loaded\$$_DFF_P_ /
