@@ -129,11 +129,16 @@ The chip must therefore budget 459.3 ps of insertion at SS and 285.2 ps at
 FF, with 45.2 ps and 38.0 ps of skew. The four partition pins see the clock
 within 5.6 ps (SS) and 4.5 ps (FF) of each other.
 
-The port budgets count from the mean ``core_clk`` arrival at the macro's
-registers. The chip's clock tree should therefore clock the home slice's
-registers at that mean, which means reaching the macro pin earlier than the
-home slice by 435.0 ps at SS and 268.2 ps at FF. Release 1.0 asked for
-518.3 ps and 305.9 ps of insertion and a lead of 459.6 ps and 273.0 ps.
+The port budgets count from the mean ``core_clk`` arrival at the top's own
+registers, with the partitions and SRAMs left out as macros, as in sign-off
+and in the hand-off constraints. The chip's clock tree should therefore
+clock the home slice's registers at that mean, which means reaching the
+macro pin earlier than the home slice by 426.9 ps at SS and 260.6 ps at FF,
+the clock report's mean over the top's registers and its eight SRAMs.
+Earlier versions of this page gave 435.0 and 268.2 ps, the mean over every
+register through the hierarchy. Release 1.0 asked for 518.3 ps and 305.9 ps
+of insertion, and for the pin to be reached 453.9 ps and 263.2 ps ahead on
+the same count as now.
 
 The sixteen lane clocks are asynchronous to ``core_clk`` and to each other,
 and each runs only in its own lane column of its partition (350 ps insertion
@@ -236,7 +241,7 @@ Port timing budgets
 
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and
 that 10 fF loads every output, in both modes. Core-side and scan delays
-count from the mean clock arrival at the macro's registers, and lane delays
+count from the mean clock arrival at the top's own registers, and lane delays
 from the clock at the pin. A delay is what the chip side of the port uses
 out of the period.
 

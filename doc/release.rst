@@ -69,7 +69,7 @@ figure (top)                             release 1.0        release 1.1
 ======================================== ================== ==================
 core_clk setup at SS (941 ps, 5% OCV)    +41.2 ps           +43.9 ps
 hold at FF, worst of both modes          +4.7 ps            +5.0 ps
-flat timing, setup at SS and hold at FF  +40.7 ps, +3.8 ps  +34.3 ps, +3.8 ps
+flat timing, setup at SS and hold at FF  +40.7 ps, +3.8 ps  +41.7 ps, +3.8 ps
 core_clk insertion and skew through      518.3 ps, 83.4 ps  459.3 ps, 45.2 ps
 the hierarchy, SS
 hold cells, of them from shift mode      667, 431           1,249, 3
@@ -82,7 +82,12 @@ static IR drop, VDD                      1.85%              1.86%
 
 The partition's figures did not change. The sign-off figures are those of
 ``runs/signoff.csv``, and the others come from the project's reports of
-the whole run, copied under ``runs/reports/``.
+the whole run, copied under ``runs/reports/``. Flat setup is the one
+exception: the whole run's report read +34.3 ps, because its flat read
+counted the port budgets from the mean of every register through the
+hierarchy. Counted from the top's own registers, as at sign-off, the same
+databases read +41.7 ps (runs/wcob/release_1_1_findings.rst). Release
+1.0's +40.7 ps was read the old way.
 
 Targets missed
 ~~~~~~~~~~~~~~
@@ -107,11 +112,11 @@ Other open items
 
 - The top holds 1,249 hold cells against release 1.0's 667, 1,082 of
   them from the route stage's setup repair (above).
-- Flat setup at SS fell from +40.7 to +34.3 ps, 9.6 ps below the top's
-  own sign-off figure, and flat hold across the partition pins from +33.2
-  to +25.2 ps. Both stay positive. Paths across the partition pins keep
-  146 ps of setup or more, so the worst flat path lies inside one level,
-  and it was not traced.
+- Flat setup at SS is +41.7 ps, 2.2 ps below the top's own sign-off
+  figure on the same path from ``home1_ready``, because the layout tool
+  counts the delay of the two clock inputs of the ``core_clk`` mux that
+  switch together. Flat hold across the partition pins fell from +24.1 to
+  +21.2 ps. Both stay positive (runs/wcob/release_1_1_findings.rst).
 - The SRAMs have only a typical timing view, timed at every corner with a
   10% derate, and their power is an estimate.
 - The block holds 128,582 placed cells against the requirements' estimate
@@ -127,8 +132,10 @@ What was not run
 - Power comes from a zero-delay run of the workload, so glitch power is
   left out.
 - The two protocol models (``make model``) were not run for this release.
-- The cause of the 2.5 ps between the clock report's skew on P34 and on
-  the whole run was not looked for.
+- The clock report's skew on P34 (47.7 ps) and on the whole run (45.2 ps)
+  differ by extraction: P34's was read on the layout tool's own, the whole
+  run's on the sign-off run's. The same databases give both
+  (runs/wcob/release_1_1_findings.rst).
 - The hand-off views are those that the whole run of d9dc54a built and
   read back, and the project's reports were not run again for the release
   commit.

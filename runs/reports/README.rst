@@ -14,5 +14,11 @@ file names the database and parasitics it read, and every report passes.
 The two cell reports are those of the final databases, and the run wrote
 one for every stage.
 
+``release_1_1_findings/`` holds reports that the scripts of commit
+b078ea6 wrote on the same databases of d9dc54a
+(runs/wcob/release_1_1_findings.rst): flat timing at both corners, the
+clock report at SS on the layout tool's own extraction, and the failing
+case of the flat timing report.
+
 ``grid_drop.rpt`` is older. It compared grids on the top's floorplan of
 commit f6c8f83 (``make report-grid``), whose grid the later layouts keep.

@@ -148,7 +148,9 @@ Trials
 Each row is one run of the top from the saved floorplan to the final
 database. Setup is the flow's own at SS on extracted wires, the skew is
 that of ``make report-clock`` through the hierarchy at SS, and the cells
-leave out taps, filler, SRAMs and partitions.
+leave out taps, filler, SRAMs and partitions. P34's skew rests on the
+layout tool's own extraction (runs/wcob/release_1_1_findings.rst); the
+records do not say which extraction the other trials' skew rests on.
 
 === ================================================ ========= ========= ========
 run change                                           setup     skew      cells
@@ -209,7 +211,13 @@ clock / sequential / logic power   3.83 / 8.42  4.09 / 9.27
 
 The skew, insertion, shift-mode hold and setup targets are met on P34. The
 worst leaf slew is now an SRAM clock buffer of bank 0 (120.2 ps), fed from
-a leaf 16 um away. Two targets are missed:
+a leaf 16 um away. P34's skew, insertion and leaf slew were read on the
+layout tool's own extraction, and release 1.0's on the sign-off run's. The
+top of the whole run of commit d9dc54a, which the records show no different
+from P34, reads 45.2 ps, 459.3 ps and 123.9 ps on the sign-off run's
+extraction and P34's three figures on the layout tool's
+(runs/wcob/release_1_1_findings.rst).
+Two targets are missed:
 
 - Cells. Without the repair kept by global placement the top holds 4,489
   fewer cells, but design repair still finds about 4,500 long wires

@@ -96,7 +96,7 @@ same at FF                                  305.9 ps,      285.2 ps,
                                             56.8 ps        38.0 ps
 flat timing, setup at SS and hold at FF     +40.7 ps,      +34.3 ps,
                                             +3.8 ps        +3.8 ps
-flat hold across the partition pins, FF     +33.2 ps       +25.2 ps
+flat hold across the partition pins, FF     +24.1 ps       +21.2 ps
 top placed cells                            71,615         67,126
 hold cells, of them from shift mode         667, 431       1,249, 3
 SLVT share of the top's cells               7.8%           9.5%
@@ -113,16 +113,23 @@ figures, and its latest arrival is that of ``scan_clk`` in shift mode
 reads both netlists flat with the run's parasitics and counts every
 ``core_clk`` sink through the hierarchy. Its skew and insertion are 2.5 ps
 and 0.8 ps below the figures that ``make report-clock`` gave on the trial
-database of P34 (47.7 and 460.1 ps). The cause of that difference was not
-looked for.
+database of P34 (47.7 and 460.1 ps). Those were read on the layout tool's
+own extraction, and this run's on the sign-off run's: on this run's
+databases the layout tool's extraction gives P34's figures again
+(runs/wcob/release_1_1_findings.rst).
 
 Flat setup at SS (+34.3 ps) is now 9.6 ps below the top's own sign-off
 figure, where release 1.0 had them 0.5 ps apart. The flat report gives the
 worst slack of each clock and the worst paths across the partition pins,
 and those paths keep 146 ps or more, so the worst flat path lies inside
-one level. It was not traced. The flat hold margin across the partition
-pins fell by 8 ps. Both figures stay positive, and neither is a limit of
-the sign-off command.
+one level. It is the top's own path from ``home1_ready``, also its worst at
+sign-off, and the flat read counted its port budget from a register 7.4 ps
+later than sign-off does. With that corrected the same databases read
++41.7 ps flat (runs/wcob/release_1_1_findings.rst). The flat hold margin
+across the partition pins fell by 2.9 ps. The figures of that row were
+first given as +33.2 and +25.2 ps, which are the reports' first rows
+rather than their worst. Both figures stay positive, and neither is a
+limit of the sign-off command.
 
 The project's checks in the same run all passed: the cell report at every
 stage of both levels, the Gray-bus report (32 of 32 buses, worst bit

@@ -19,7 +19,10 @@ d9dc54a from a clean checkout (`make signoff SIGNOFF_ARGS=--record`,
 and report, which the release bars on the same databases gave again
 (`runs/release_1_1.rst`), and the flat timing, clock, Gray-bus, latency, Vt and cell
 figures from the project's reports of that run, copied under
-`runs/reports/`. Where release 1.0 (whole run of commit ac6af92) differs,
+`runs/reports/`. Flat setup is read again on the same databases with the
+port budgets counted from the top's own registers, as at sign-off
+(`runs/wcob/release_1_1_findings.rst`), where the whole run's report
+read +34.3 ps. Where release 1.0 (whole run of commit ac6af92) differs,
 its figure follows in brackets. The partition's layout and figures are
 those of release 1.0.
 
@@ -29,7 +32,7 @@ those of release 1.0.
 | sign-off command, release bars on the same databases | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
 | core_clk setup at SS with 5% OCV | 941 ps, 28 ps uncertainty | +63.0 ps | +43.9 ps (+41.2) |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps at FF | +5.0 ps at FF in both modes (+4.7) |
-| flat timing across the hierarchy | 941 ps | | +34.3 ps setup at SS (+40.7), +3.8 ps hold at FF, +25.2 ps hold across the partition pins (+33.2) |
+| flat timing across the hierarchy | 941 ps | | +41.7 ps setup at SS (+40.7, with port budgets counted from every register), +3.8 ps hold at FF, +21.2 ps hold across the partition pins (+24.1) |
 | throughput, all home ports ready | at least 1,150 stores per 1,000 cycles | 1,167 (workload run) | same bench |
 | lane-to-core latency | 2 rx + 8 core cycles (10.73 ns) | 5.36 ns worst | |
 | Gray bus, each bit | 600 ps | | 149.8 ps worst, all 32 buses |
@@ -96,7 +99,7 @@ met.
 | specification, interface, review record, protocol models | release 1.1 target missed: top cells 67,126 against 60,500 (best trial 65,843), from long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
 | RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | release 1.1 target missed: top power 28.83 mW against release 1.0's 28.29 mW (best trial 28.37 mW), from registers sized up by setup repair and longer clock leaves |
 | release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
-| release 1.1: both levels SIGNOFF PASS in one whole run, every project script passing, hand-off views read back, and SIGNOFF PASS at the release bars | flat hold across the partition pins +25.2 ps (+33.2 in release 1.0) and flat setup +34.3 ps (+40.7), both positive |
+| release 1.1: both levels SIGNOFF PASS in one whole run, every project script passing, hand-off views read back, and SIGNOFF PASS at the release bars | flat hold across the partition pins +21.2 ps (+24.1 in release 1.0) and flat setup +41.7 ps, 2.2 ps under the top's sign-off on the same path, both positive |
 | repair within global placement dropped, `scan_en` and select trees planned, SRAM channels kept free of clock buffers, shift-mode hold at the partitions (3 cells) | the block holds 128,582 cells against the requirements' estimate of 122,000 |
 | Gray-bus, latency, Vt, clock (with leaf slews), cell and floorplan reports, flat timing | the SRAMs have only a typical timing view, timed with a 10% derate |
 
