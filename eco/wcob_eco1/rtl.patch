@@ -4,7 +4,7 @@
    // slot tracking and head check
    wire [63:0] window;
    wire [15:0] gap_set;
-+  wire [10:0] gap_limit;
++  wire [9:0]  gap_last;
    wire [15:0] advance;
    wire [47:0] advance_length;
    wire        run_valid;
@@ -12,7 +12,7 @@
      .run_chosen     (run_chosen),
      .heads          (heads),
      .window         (window),
-+    .gap_limit      (gap_limit),
++    .gap_last       (gap_last),
      .gap_set        (gap_set)
    );
  
@@ -20,7 +20,7 @@
      .status           (link_status),
      .slot_drops       (dropped),
      .gap_set          (gap_set),
-+    .gap_limit        (gap_limit),
++    .gap_last         (gap_last),
      .config_rsp_valid (config_rsp_valid),
      .config_rsp_ready (config_rsp_ready),
      .config_rsp_link  (config_rsp_link),
@@ -30,7 +30,7 @@
    input  wire [27:0]  status,
    input  wire [3:0]   slot_drops,
    input  wire [15:0]  gap_set,
-+  output reg  [10:0]  gap_limit,
++  output reg  [9:0]   gap_last,
  
    output reg          config_rsp_valid,
    input  wire         config_rsp_ready,
@@ -42,11 +42,13 @@
  
    // request register
    reg        response_full;
-@@ -104,12 +106,19 @@
+@@ -104,12 +106,21 @@
    wire [2:0]   drops;
    wire [16:0]  drop_sum;
  
-+  // A limit from 1 to 1,024 is taken and any other write is ignored
++  // GAP_LIMIT is held as the limit minus one, the last count before the bit
++  // is set, so that the timers compare without an adder. A limit from 1 to
++  // 1,024 is taken and any other write is ignored.
 +  wire limit_in_range;
 +
 +  assign limit_in_range = (pending_wdata[31:11] == 21'd0) & (pending_wdata[10:0] != 11'd0)
@@ -58,21 +60,21 @@
    always @(posedge clk) begin
      if (!rst_n) begin
        scratch <= 32'd0;
-+      gap_limit <= 11'd1024;
++      gap_last <= 10'd1023;
        gap_status <= 16'd0;
        slot_drop_count <= 16'd0;
        aligned <= 4'd0;
-@@ -118,6 +127,9 @@
+@@ -118,6 +129,9 @@
        if (write_hit[SCRATCH[5:0]]) begin
          scratch <= pending_wdata;
        end
 +      if (write_hit[GAP_LIMIT[5:0]] && limit_in_range) begin
-+        gap_limit <= pending_wdata[10:0];
++        gap_last <= pending_wdata[9:0] - 10'd1;
 +      end
        if (write_hit[GAP_STATUS[5:0]]) begin
          gap_status <= (gap_status & ~pending_wdata[15:0]) | gap_set;
        end else begin
-@@ -167,7 +179,7 @@
+@@ -167,7 +181,7 @@
    always @* begin
      read_data = 32'd0;
      if (pending_addr == IDENT) begin
@@ -81,12 +83,12 @@
      end
      if (pending_addr == SCRATCH) begin
        read_data = scratch;
-@@ -181,6 +193,9 @@
+@@ -181,6 +195,9 @@
      if (pending_addr == SLOT_DROPS) begin
        read_data = {16'd0, slot_drop_count};
      end
 +    if (pending_addr == GAP_LIMIT) begin
-+      read_data = {21'd0, gap_limit};
++      read_data = {21'd0, {1'b0, gap_last} + 11'd1};
 +    end
      for (n = 0; n < 20; n = n + 1) begin
        if ({24'd0, pending_addr} == 16 + 8 * (n / 5) + (n % 5)) begin
@@ -97,32 +99,28 @@
    input  wire [15:0]   advance,
    input  wire [47:0]   advance_length,
    input  wire [15:0]   run_chosen,
-+  input  wire [10:0]   gap_limit,
++  input  wire [9:0]    gap_last,
  
    output wire [111:0]  heads,
    output wire [63:0]   window,
-@@ -143,16 +144,19 @@
+@@ -143,15 +144,16 @@
          end
        end
  
 -      // The timer restarts after reaching 1,024, so a gap that stays open
 -      // sets the status bit again every 1,024 cycles.
-+      // The timer restarts when its count reaches the limit. A limit written
-+      // below the count sets the bit in the next counting cycle.
-+      wire [10:0] gap_count;
-+
++      // The bit is set in the cycle whose count reaches the limit, that is
++      // when the timer holds the limit minus one or more, and the timer then
++      // restarts. A limit written below the count sets the bit at once.
        assign waiting = ~stale & ~window_bits[0] & (|slot_valid[64*gs +: 64]);
 -      assign gap_set[gs] = waiting & (gap_timer == 10'd1023);
-+      assign gap_count = {1'b0, gap_timer} + 11'd1;
-+      assign gap_set[gs] = waiting & (gap_count >= gap_limit);
++      assign gap_set[gs] = waiting & (gap_timer >= gap_last);
  
        always @(posedge clk) begin
          if (!rst_n) begin
            gap_timer <= 10'd0;
 -        end else if (waiting) begin
--          gap_timer <= gap_timer + 10'd1;
 +        end else if (waiting && !gap_set[gs]) begin
-+          gap_timer <= gap_count[9:0];
+           gap_timer <= gap_timer + 10'd1;
          end else begin
            gap_timer <= 10'd0;
-         end

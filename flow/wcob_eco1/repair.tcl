@@ -1,0 +1,119 @@
+# Release 1.2 ECO, second round: timing repair of the patched top in both modes
+
+set level wcob_eco1
+source flow/common.tcl
+source flow/wcob/corners.tcl
+
+read_corner_libraries
+read_db $results/6_patch.odb
+set ::clock_tree_built 1
+
+# modes and scenes, as in the top's own second round
+set_mode func
+source flow/wcob/setup.tcl
+set_propagated_clock [all_clocks]
+set views [partition_views]
+set_mode shift
+foreach {corner tag} {slow SS fast FF} {
+    set files [list [dict get $views $corner]]
+    foreach library [get_libs *] {
+        set file [get_property $library filename]
+        if {[string match *_${tag}_nldm_* $file] || [string match */fakeram* $file]} {
+            lappend files $file
+        }
+    }
+    define_scene shift_$corner -mode shift -liberty [lsort -unique $files]
+}
+read_sdc constraints/wcob.shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+extract_for_timing
+report_stage $results/6_eco "patched and routed"
+
+# setup repair by threshold voltage
+# The patch's read path and limit write path came out up to 47 ps short at
+# the slow corner, and a few start paths lost some of their margin to the
+# loads that the patch put on their nets. The layout tool's repair either
+# gave up on these ends or, allowed to place again, put 375 buffers on them.
+# A faster threshold keeps each cell's footprint and wiring, so the cells on
+# every path under the top's 30 ps margin step from RVT to LVT to SLVT,
+# the patch's own cells first.
+set block [ord::get_db_block]
+set database [ord::get_db]
+proc faster_master {master} {
+    global database
+    foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
+        if {[string match *$from $master]} {
+            set name [string map [list $from $to] $master]
+            if {[$database findMaster $name] ne "NULL"} { return $name }
+        }
+    }
+    return ""
+}
+set swaps [open $results/6_eco.swaps.txt w]
+foreach {scope rounds} {eco1_* 3 * 2} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changed 0
+        foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max 30] {
+            foreach point [get_property $path_end points] {
+                set pin [get_full_name [get_property $point pin]]
+                set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match $scope $name]} continue
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF|ICG)} $master]} continue
+                set faster [faster_master $master]
+                if {$faster eq ""} continue
+                $inst swapMaster [$database findMaster $faster]
+                puts $swaps "$name $master $faster"
+                incr changed
+            }
+        }
+        puts "threshold swaps on $scope, round $round: $changed"
+        if {!$changed} break
+    }
+}
+close $swaps
+
+# hold in both modes
+# Every start cell is locked, so that hold cells are placed round them.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+repair_hold $hold_margin
+set_mode shift
+repair_hold $hold_margin
+set_mode func
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+global_connect
+global_route -end_incremental
+
+# route the touched nets
+set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 900}]
+route_detail $results/6_eco.drc.rpt $route_seconds
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply_pins
+
+extract_for_timing
+report_stage $results/6_eco "after repair"
+save_stage 6_eco
