@@ -288,3 +288,107 @@ the placed or routed design, then the fix.
        straps are at 5.4 and the M8 and M9 mesh at 10.8. The drop fell to
        1.86%.
      - the top's IR drop check, ``make report-grid``, runs/wcob/signoff3.rst
+
+Release 1.2 change
+------------------
+
+The change of release 1.2 (``GAP_LIMIT``, ``IDENT`` revision 2) and the plan
+of its ECO were given, with the requirements, to a reviewer who had no part
+in them. The review found the eight faults below and two lesser points.
+The interface page, the RTL patch and the ECO scripts carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The limit is 1,024 and a write of 16 lands at the edge at which a
+       timer reaches 1,024. One row of the table of meeting requests set
+       the bit at that edge and the next 16 cycles later, another at the
+       end of the next cycle. A write of 16 at the edge that ends a gap
+       fell under two rows as well.
+     - medium
+     - The gap status paragraph gives three cases that exclude each other:
+       the old limit sets the bit at the write's edge, the gap ends there,
+       or else the new limit is compared with the count of the first
+       counting cycle after the write. The rows say the same.
+     - ``test=gap_limit``
+   * - 2
+     - Link 0 writes 16 and link 1 then writes 0. The row for two links
+       said the later write stays, but 0 is out of range and is ignored.
+     - low
+     - The later write in range stays.
+     - ``test=gap_limit``
+   * - 3
+     - A testbench that sees only the ports cannot tell the edge at which
+       a timer starts, or at which a write lands when the response queue
+       is full, so "exactly 16 cycles" could not be checked.
+     - medium
+     - The interface gives the edge at which a request is carried out, the
+       registers a read returns, and that a request waits while the queue
+       holds two responses. The testbench times each case from a write
+       whose edge it sees.
+     - ``test=gap_limit``
+   * - 4
+     - A read in the first cycle after a core reset cannot reach the block:
+       the links find their markers first, up to 256 flits later.
+     - low
+     - The interface says when the first request after a core reset can be
+       served, and the testbench checks the first read that is served.
+     - ``test=gap_limit``
+   * - 5
+     - The plan's compare ``gap_count >= gap_limit`` read on the 10-bit
+       timer fires a cycle late, and never at 1,024. A restart "while the
+       bit is set" would hold the timer at 0 until the bit is cleared.
+     - medium
+     - The register holds the limit minus one, the timer is compared with
+       it (``gap_timer >= gap_last``), and the timer restarts at the edge
+       that sets the bit.
+     - ``test=gap``, ``test=gap_limit``, the ECO's equivalence check
+   * - 6
+     - The ECO sweeps the old cones' dead gates, some 90 start cells, while
+       a target allows no start cell to be removed but filler and taps.
+     - high
+     - Not eased. The swept cells are listed in the sign-off
+       configuration's exceptions with their reason, and the record gives
+       their count beside the target.
+     - the frozen check, runs/wcob_eco1/eco.rst
+   * - 7
+     - The router also moves neighbouring nets and may touch the clock
+       trunks, so the count of rerouted nets and the clock figures are not
+       fixed by the plan, and the plan had no antenna step.
+     - medium
+     - The rerouted nets and the clock tree are measured on the ECO's routed
+       database, and antenna repair runs after global routing.
+     - the frozen and clocks checks, ``nets_rerouted`` and
+       ``clock_skew_ns`` goals
+   * - 8
+     - Eleven flops on one leaf make that leaf later, and the chain link
+       that takes them changes shift-mode hold. Eleven flops would also
+       turn the chain's polarity at ``scan_out``.
+     - medium
+     - The leaf is chosen first and the flops are placed beside it. Timing
+       is read in both modes at SS and FF and hold is repaired in both. The
+       limit minus one needs ten flops, so the chain keeps its polarity,
+       and the chain checks trace the chains from the netlist.
+     - the slack check, the scan shift check and ``make check-eco``
+   * - 9
+     - The plan proved equivalence only at sign-off, after routing, while
+       random values can miss a difference that few inputs show (the old
+       ``IDENT`` bits differ only at address 0).
+     - low
+     - Every reuse of an old net and every gate put on an old endpoint is
+       proved by SAT when the patch is made, and ``make equiv-eco``
+       compares the ECO's netlist with the patched RTL before sign-off.
+     - ``make equiv-eco``, the equiv check
+   * - 10
+     - Each limit bit drives about seventeen loads, and the plan had no
+       slew or capacitance repair.
+     - low
+     - The ECO's electrical figures are judged at sign-off like the top's.
+     - the electrical check

@@ -303,13 +303,16 @@ previous set, not after the clear. The bit stays set until a configuration
 write of 1 to it. The limit resets to 1,024, so with ``GAP_LIMIT`` never
 written a gap open for 1,024 cycles sets its bit, as in release 1.1.
 
-A write to ``GAP_LIMIT`` changes no timer. From the cycle after the write the
-new limit governs every timer's compare, and each timer keeps its count. A
-limit written below or at a timer's next count sets that source's bit at the
-end of the first counting cycle after the write. A limit written above it
-sets the bit once the count reaches the new limit, so the time is still
-measured from the timer's last restart. In the cycle of the write itself the
-old limit governs.
+A write to ``GAP_LIMIT`` changes no timer. The old limit governs the cycle of
+the write, and the new limit every later one, while each timer keeps its
+count. Three cases follow, and exactly one applies to each timer. If the
+old limit sets the bit at the edge of the write, the timer restarts there
+and the new limit times the next set. If the gap ends at that edge, the
+timer restarts and the new limit times the next gap. Otherwise, let c be
+the count of the timer's first counting cycle after the write (its count
+at the write plus one). A new limit at or below c sets the bit at the end
+of that cycle, and a higher one sets it when the count reaches the new
+limit, so the time is still measured from the timer's last restart.
 
 Configuration registers
 -----------------------
@@ -322,6 +325,13 @@ edge at which its response enters the two-entry response queue. A read
 returns the registers as they stood just before that edge, and a write
 changes them at that edge. With ``config_rsp_ready`` high and the queue empty,
 this is the edge after which ``config_rsp_valid`` first shows the response.
+A request waits while the queue holds two responses, including the cycle in
+which one of them leaves.
+
+The register block takes requests from its first cycle out of reset, but a
+link delivers none until it has found its marker again, so after a core
+reset the first request is served some hundreds of cycles later (up to one
+marker period of 256 flits after the lanes deliver words).
 
 ========= ================ ====== ===============================================================
 address   register         access content
@@ -363,17 +373,17 @@ two links carry the same slot                  the first written fills it; the s
 a store into a full slot                       dropped and counted in ``SLOT_DROPS``
 configuration requests from four links         served one per cycle, round-robin between links; order free
 gap timer reaches its limit as a clear lands   the bit stays set
-limit written as a timer reaches the old one   the old limit governs that cycle: the bit is set and the timer
-                                               restarts, and the new limit times the next set
-limit written at or below a timer's count      the bit is set at the end of the first counting cycle after the
-                                               write, and the timer restarts
-limit written one above a timer's count        the same, because the next cycle's count equals the limit
-limit written further above a timer's count    the bit is set when the count, from the timer's last restart,
-                                               reaches the new limit
+limit written as the old limit sets the bit    the bit is set and the timer restarts at that edge, and the new
+                                               limit times the next set
 limit written at the edge that ends a gap      the timer restarts from 0, and the new limit times the next gap
+limit written at or below the next count c     the bit is set at the end of the first counting cycle after the
+                                               write, and the timer restarts (c is that cycle's count)
+limit written above the next count c           the bit is set when the count, from the timer's last restart,
+                                               reaches the new limit
 limit written outside 1 to 1,024               the limit and every timer are unchanged, and the write gets its
                                                response
-limit written from two links                   carried out one per cycle in round-robin order; the later one stays
+limit written from two links                   carried out one per cycle in round-robin order; the later write
+                                               in range stays
 counter event in the cycle of a write          the counter is set to the events of that cycle (0 to 4)
 two transfers of one source on both ports      the older leaves first, whatever the ports' ready
 ============================================== =====================================================================
