@@ -163,15 +163,17 @@ signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 	signoff run signoff/wcob.toml --early $(TOP)/synth.v --out build/signoff/early_wcob
 
 # continuous integration, as the README gives it
-ci: signoff-bench ci-flow signoff-early check-scan-link check-reset-x check-slot-reuse check-decode-proof \
-	check-scan-cases latency
+ci: signoff-bench signoff-bench-eco ci-flow signoff-early check-scan-link check-reset-x check-slot-reuse \
+	check-decode-proof check-scan-cases latency
 
-# Every level from a clean checkout to GDS, the sign-off command on each, the
-# project's own checks on the final layouts and the hand-off views. It runs
-# outside CI and goes on past a failing step so that every miss shows. The
-# top's layout needs only the partition's views, so the partition's sign-off
-# runs beside it. The run of commit d9dc54a took 3 hours 18 minutes, 2 hours
-# 43 of them in the top's sign-off.
+# Every level from a clean checkout to GDS, the ECO of release 1.2 included,
+# the sign-off command on each, the project's own checks on the final
+# layouts and the hand-off views. It runs outside CI and goes on past a
+# failing step so that every miss shows. The top's layout needs only the
+# partition's views, so the partition's sign-off runs beside it, and the
+# sign-offs of release 1.1's top and of the ECO run side by side with the
+# cores split between them. The project's reports, checks and hand-off
+# views are those of the ECO's top, which is release 1.2.
 # The layout repeats exactly only at a fixed thread count, so every stage
 # runs with eight. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -181,14 +183,20 @@ signoff:
 	$(MAKE) layout-link THREADS=8 || status=1; \
 	signoff run signoff/wcob_link.toml $(SIGNOFF_ARGS) > build/logs/signoff_wcob_link.log 2>&1 & link=$$!; \
 	$(MAKE) gds-top THREADS=8 || status=1; \
+	$(MAKE) gds-eco THREADS=8 || status=1; \
 	wait $$link || status=1; \
 	cat build/logs/signoff_wcob_link.log; \
-	signoff run signoff/wcob.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k reports || status=1; \
+	signoff run signoff/wcob.toml -j 7 $(SIGNOFF_ARGS) > build/logs/signoff_wcob.log 2>&1 & top=$$!; \
+	signoff run signoff/wcob_eco1.toml -j 8 $(SIGNOFF_ARGS) > build/logs/signoff_wcob_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) equiv-eco check-eco || status=1; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
+	cat build/logs/signoff_wcob.log build/logs/signoff_wcob_eco1.log; \
+	$(MAKE) -k reports TOP_RESULTS=$(ECO) || status=1; \
 	scripts/scan_shift_check.sh wcob_link $(LINK)/6_final.v || status=1; \
-	scripts/scan_shift_check.sh wcob $(TOP)/final.v $(LINK)/6_final.v || status=1; \
+	scripts/scan_shift_check.sh wcob $(ECO)/final.v $(LINK)/6_final.v || status=1; \
 	NETLIST="$(LINK)/6_final.v" scripts/reset_x_check.sh wcob_link netlist || status=1; \
-	NETLIST="$(TOP)/final.v $(LINK)/6_final.v" scripts/reset_x_check.sh wcob netlist || status=1; \
+	NETLIST="$(ECO)/final.v $(LINK)/6_final.v" scripts/reset_x_check.sh wcob netlist || status=1; \
 	$(MAKE) latency || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff TOP_RESULTS=$(ECO) || status=1; \
 	exit $$status

@@ -33,6 +33,17 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {!$netlist_count} { error "$netlist holds no cell instances" }
 
+# Cells that a functional ECO adds, by the names in its patch
+set eco_patch [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : ""}]
+if {$eco_patch ne ""} {
+    set channel [open $eco_patch]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^eco_(cell|register) \{?([^ {}]+)\}? } $line -> kind name]} { set eco_cell($name) 1 }
+    }
+    close $channel
+    if {![array exists eco_cell]} { error "$eco_patch names no cell" }
+}
+
 # The top's tree stage names the buffer beside each SRAM's clock pin after the SRAM
 set sram_clock_buffers {}
 foreach inst [$block getInsts] {
@@ -44,6 +55,7 @@ foreach inst [$block getInsts] {
 # classes
 set class_order {
     logic      "synthesized logic"
+    eco        "ECO patch"
     registers  "synthesized registers"
     gates      "clock gates"
     tree       "clock tree buffers"
@@ -59,8 +71,9 @@ set class_order {
 }
 
 proc matching_classes {name master} {
-    global synthesized sram_clock_buffers block
+    global synthesized sram_clock_buffers block eco_cell
     set classes {}
+    if {[info exists eco_cell($name)]} { return eco }
     set from_synthesis [info exists synthesized($name)]
     set physical [regexp {^(TAPCELL|FILLER|DECAP)} $master]
     set macro [regexp {^(fakeram|wcob_link$)} $master]

@@ -5,6 +5,15 @@ set scratch build/reports_scratch
 file mkdir build/reports $scratch
 
 # layouts
+# A level's results folder. TOP_RESULTS names the top's when it is not
+# build/wcob, as for the ECO of release 1.2 in build/wcob_eco1.
+proc level_folder {level} {
+    if {$level eq "wcob" && [info exists ::env(TOP_RESULTS)] && $::env(TOP_RESULTS) ne ""} {
+        return $::env(TOP_RESULTS)
+    }
+    return build/$level
+}
+
 # Each level's latest database, unless LINK_LAYOUT or TOP_LAYOUT names one
 proc level_layout {level} {
     set variable [dict get {wcob_link LINK_LAYOUT wcob TOP_LAYOUT} $level]
@@ -14,9 +23,9 @@ proc level_layout {level} {
         return $layout
     }
     foreach stage {final 6_final 6_eco 5_eco 5_route 4_cts 3_place} {
-        if {[file exists build/$level/$stage.odb]} { return build/$level/$stage.odb }
+        if {[file exists [level_folder $level]/$stage.odb]} { return [level_folder $level]/$stage.odb }
     }
-    error "build/$level holds no placed database"
+    error "[level_folder $level] holds no placed database"
 }
 
 # placed, clocked or routed, by the stage in the file name
@@ -107,13 +116,14 @@ proc timing_views {level corner} {
 proc level_views {level corner} {
     global scratch
     set layout [level_layout $level]
-    set run build/signoff/$level
+    set folder [level_folder $level]
+    set run build/signoff/[file tail $folder]
     set netlist $run/layout/final.v
     set spef $run/parasitics/[corner_tag $corner].spef
     if {[regexp {^(6_final|final)\.} [file tail $layout]] && [file exists $netlist] && [file exists $spef]
-        && [same_file build/$level/final.def $run/layout/final.def]} {
+        && [same_file $folder/final.def $run/layout/final.def]} {
         return [dict create netlist $netlist spef $spef layout $layout stage [layout_stage $layout] \
-            origin "extracted by the sign-off run $run ([file tail $spef]), whose DEF equals build/$level/final.def" \
+            origin "extracted by the sign-off run $run ([file tail $spef]), whose DEF equals $folder/final.def" \
             extraction "sign-off extraction"]
     }
     set record $scratch/$level.origin

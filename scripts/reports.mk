@@ -65,11 +65,22 @@ report-vt:
 CELL_STAGES := wcob_link/3_place wcob_link/4_cts wcob_link/5_route wcob_link/5_eco wcob_link/6_final \
 	wcob/3_place wcob/4_cts wcob/5_route wcob/6_repair wcob/6_eco wcob/final
 
+# With TOP_RESULTS naming an ECO's folder, its stages follow, with the
+# cells of its patch as a class of their own
+TOP_RESULTS ?=
+ECO_CELL_STAGES := $(if $(TOP_RESULTS),6_patch 6_eco final)
+
 report-cells:
 	mkdir -p build/reports $(REPORT_SCRATCH)
 	status=0; for stage in $(CELL_STAGES); do \
 		name=cells_$${stage%%/*}_$${stage#*/}; rm -f build/reports/$$name.rpt; \
 		LEVEL=$${stage%%/*} LAYOUT=build/$$stage.odb REPORT=build/reports/$$name.rpt \
+			$(call report_run,scripts/cell_classes.tcl,build/reports/$$name.rpt,$(REPORT_SCRATCH)/$$name.log); \
+	done; \
+	for stage in $(ECO_CELL_STAGES); do \
+		name=cells_$(notdir $(TOP_RESULTS))_$$stage; rm -f build/reports/$$name.rpt; \
+		LEVEL=wcob LAYOUT=$(TOP_RESULTS)/$$stage.odb SYNTH=build/wcob/synth.v ECO_PATCH=$(TOP_RESULTS)/patch.tcl \
+			REPORT=build/reports/$$name.rpt \
 			$(call report_run,scripts/cell_classes.tcl,build/reports/$$name.rpt,$(REPORT_SCRATCH)/$$name.log); \
 	done; exit $$status
 
