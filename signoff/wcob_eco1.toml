@@ -11,11 +11,38 @@ synth = "build/wcob_eco1/synth.v"
 def = "build/wcob_eco1/final.def"
 gds = "build/wcob_eco1/final.gds"
 
+# The start is release 1.1's routed top. The exceptions are the ten
+# gap_last flops, new sinks of the core_clk tree, and the start cells that
+# the ECO's sweep removes because the patch left them without loads (the
+# list of build/wcob_eco1/eco.swept.txt, which flow/wcob_eco1/eco.tcl
+# writes). Filler taken out for new cells goes back under its own names.
 [frozen]
 start = "build/wcob/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "new gap_last flops join the core_clk tree; the listed start cells are dead logic of the changed cones, swept after the patch"
+except = [
+    "u_config_regs.gap_last*",
+    "_058734_", "_058773_", "_058809_", "_058855_", "_058892_", "_058932_", "_058970_", "_059004_",
+    "_059042_", "_059079_", "_059112_", "_059146_", "_059179_", "_059374_", "_059400_", "_059437_",
+    "_059743_", "_059745_", "_059747_", "_059749_", "_059751_", "_059753_", "_059755_", "_059757_",
+    "_059759_", "_059761_", "_059763_", "rebuffer162974", "rebuffer162975", "_056850_", "_056886_",
+    "_058733_", "_058772_", "_058808_", "_058854_", "_058891_", "_058931_", "_058969_", "_059003_",
+    "_059041_", "_059078_", "_059111_", "_059145_", "_059178_", "_059373_", "_059399_", "_059436_",
+    "rebuffer161772", "rebuffer168914", "_056849_", "_056885_", "_058731_", "_058770_", "_058806_",
+    "_058807_", "_058852_", "_058853_", "_058889_", "_058890_", "_058929_", "_058930_", "_058967_",
+    "_058968_", "_059001_", "_059002_", "_059039_", "_059040_", "_059076_", "_059077_", "_059109_",
+    "_059110_", "_059143_", "_059144_", "_059176_", "_059177_", "_059371_", "_059372_", "_059397_",
+    "_059398_", "_059434_", "_059435_", "_056794_", "_056825_", "_056848_", "_056856_", "_056865_",
+    "_056871_", "_056880_", "_056884_", "_058851_", "_059000_", "_059038_", "_056770_", "_056793_",
+    "_056824_", "_056847_", "_056855_", "_056859_", "_056864_", "_056870_", "_056877_", "_056879_",
+    "_056792_", "_056823_", "_056846_", "_056791_", "_056811_", "_056814_", "_056818_", "_056822_",
+    "_056845_", "_056810_", "_056815_", "_056844_"
+]
 
-# Targets of the ECO beside the locked limits
+# Targets of the ECO beside the locked limits. At most 5% of release 1.1's
+# 71,223 signal nets may be rerouted. The target of no removed start cell
+# cannot hold beside the sweep of dead gates, so cells_removed is recorded
+# without a bound and the records give the count beside the target.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -32,6 +59,7 @@ figure = "cells_resized"
 
 [[goal]]
 figure = "nets_rerouted"
+max = 3561
 
 [[goal]]
 figure = "clock_skew_ns"
