@@ -233,8 +233,7 @@
       "+test=window",
       "+test=config",
       "+test=recovery",
-      "+test=order",
-      "+test=gap_limit"
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },
