@@ -574,3 +574,173 @@ loads the result (``tests/cases/header_fresh_never.patch``) fails at step 5.
 
 A surviving mutant is answered with a sharper check in the run that comes
 closest to it, never by removing a check.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``GAP_LIMIT`` and the ``IDENT`` value ``32'h5743_0002``.
+The bench changes for it are kept in ``eco/wcob_eco1/tb.patch``, which make
+applies with the RTL patch (see the ECO page), so ``tb/`` stays as it was
+locked. The sign-off allows twelve runs and release 1.1 already has twelve,
+so the new checks go into the two runs whose subject they share:
+
+====== ======================================================================================
+run    added in release 1.2
+====== ======================================================================================
+config ``IDENT`` reads ``32'h5743_0002``, as it must in the core_reset run's reads too.
+       ``GAP_LIMIT`` reads 1,024 over every link after reset, takes 1, 2, 16, 517, 1,023
+       and 1,024, and keeps its value after writes of 0, 1,025, ``32'h7FF``, ``32'h800``,
+       ``32'h810``, ``32'h1_0010``, ``32'h8000_0001`` and all ones, each of which gets a
+       write response. Address 0x06 takes the place of 0x05 among the unlisted addresses
+gap    after its own checks, which see the limit as reset, the gap timers with the limit at
+       16 and while it is written, then a core reset with the limit at 200
+====== ======================================================================================
+
+The gap run's own part is unchanged and still expects 1,024 cycles. The new
+part adds about 5,800 cycles to it (11,500 in all, 1.9 seconds in Verilator),
+and the limit writes add about 700 to the config run (9,980 in all). All
+twelve runs took 13 seconds by the sign-off's count.
+
+Gap timers from the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port shows a timer, but a read of ``GAP_STATUS`` can be placed on an exact
+core edge. A request is carried out at the edge at which its response enters
+the response queue, and in this part the response port is always ready, so
+that is the edge before the cycle in which the response first shows. A read
+gives the registers as they stood just before that edge, and a write changes
+them at it. Every read, clear and limit write thus gets its own edge, one per
+cycle at most.
+
+Every source loses one store, so all sixteen gaps stay open, and the limit is
+16. Each link keeps one request waiting behind its two outstanding ones, and
+every third request of link 0 clears all sixteen bits. A request is then
+carried out about every other cycle (729 reads and 66 clears in 1,760
+cycles).
+
+The gap model in the reference model replays each timer by the interface's
+rules. The count of a cycle is the number of cycles since the last restart,
+a cycle whose count has reached the limit sets the bit at its end and
+restarts the timer, a write changes the limit from the next cycle on, and a
+clear loses to a set at the same edge. The one thing the model cannot know is
+the edge at which a gap opened. It starts with every edge from the cycle after
+the store behind the lost one was sent to 200 cycles later, and keeps those
+whose replay agrees with every read. A source with none left fails the run,
+and the message names the read that disagrees with the closest candidate.
+
+A set counts as exact when the reads would have caught it one cycle early or
+one cycle late, that is when a replay with a set added in the cycle before,
+or with this set dropped, disagrees with some read. The writes below meet the
+sixteen timers at many counts at once. The run fails unless each case has at
+least one exact instance and every source's phase is fixed.
+
+A limit written below a timer's count restarts that timer at the next edge,
+so each such write gathers timers onto one phase, and later writes meet fewer
+different counts. If a round of writes leaves a case out, the lost stores are
+sent again, the gaps close, and a new round with fresh gaps writes 14, 16, 12
+and 16, up to three more rounds. The sign-off seed needed one round. Of 24
+other seeds with random register starts, three needed a second round and one
+of them a third.
+
+In the first round the limit is written to 14, 16, 0, 12, 1,025, 24,
+``32'h810``, 8 and 16, then to 20 and 13 from two links at once, to
+``32'h1_0010`` and to 16, with about 110 cycles of polling after each. Every
+write is followed by a read of ``GAP_LIMIT`` over the next link, which must
+give the limit as it stood before its own edge, so it sees the old value or
+the new one depending on which was carried out first. With the sign-off seed
+the run found these cases:
+
+=============================================== ================================================ =========
+case                                            outcome                                          exact
+=============================================== ================================================ =========
+limit written as a timer reaches the old one    set at the write, next set a new limit later     6
+limit written below the count                   set at the end of the first cycle after the      20
+                                                write
+limit written at the count                      the same                                         4
+limit written one above the count               the same                                         3
+limit written further above the count           set when the count since the last restart        95
+                                                reaches the new limit
+gap left open after a set                       set again a limit after the last set, with the   1,550
+                                                bit cleared in between                           of 1,630
+clear carried out as the bit is set             the bit stays set                                103
+=============================================== ================================================ =========
+
+An example of the first case is a limit of 12 written at edge 6,708 over 16,
+when source 5 reached 16. Its bit was set at 6,708 and again at 6,720. The
+refused writes (0, 1,025, ``32'h810`` and ``32'h1_0010``) leave every timer
+as it was, or the replay would not fit. The last row is the meeting of a
+clear and a set that the runs of release 1.1 could not place (see "Not
+checked"), here with the limit at 16.
+
+Core reset with the limit written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lost stores are then sent again, the gaps close and the limit is written
+to 200. With stores flowing, the home ports and the response port stall and
+the pin falls 0.3 ns after a core edge. The checks of the core_reset run
+apply: held valids stay high through the second core edge and are low after
+the third, every valid is low once the pin has been low for six cycles, and
+the first count-0 message comes right after the fifth edge after the pin
+rises.
+
+A link aligns only on a marker that reaches it after it has left reset, so
+the earliest read after a reset is the first request behind that marker. The
+pin rises four flits ahead of link 0's next marker and a read of
+``GAP_LIMIT`` is the first request on every link. These reads were carried
+out 20 to 23 cycles after the block left reset and read 1,024. With the pin
+three flits later the links missed the marker. All four links read 1,024
+again after the restart handshake. Every source then loses store 20 of the new
+epoch. ``GAP_STATUS`` reads 0 1,000 cycles after the first store behind a
+lost one was sent, which a limit still at 200 would have failed, and
+``0xFFFF`` 1,150 cycles after the last.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Scratch copies of the bench whose gap model let a new limit govern the cycle
+of its write, let it take effect one cycle late, restarted the timer on a
+clear, or set the bit only once the count passed the limit all failed the gap
+run. The first two failed at reads just after a limit write (edges 6,374 and
+6,497), the last two within 60 cycles of the first sets (edges 5,965 and
+5,993).
+
+Not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first set after a gap opens. The gap opens when the store behind the
+  lost one is written, which no port shows, so only the sets after the first
+  are timed exactly.
+- A limit written at the edge that ends a gap. The edge at which a resent
+  store closes a gap does not show at any port either.
+- A read carried out in the first cycle after the block leaves reset. The
+  earliest is behind the first marker, 20 cycles later.
+
+Coverage and mutants in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's coverage and mutant checks were run on the patched RTL with
+the patched bench (``--only lock,design,bench,coverage,mutants``), with the
+default draw of mutants and with ``--seed 2``:
+
+======== ================= ================= ============ ============ ==================================
+draw     lines             branches          mutants      control      survivors
+======== ================= ================= ============ ============ ==================================
+default  99.6 % (452/454)  99.4 % (179/180)  30 of 30     18 of 20     control 95 and 108
+seed 2   99.6 % (452/454)  99.4 % (179/180)  27 of 30     16 of 20     5, 17 and 28, control 90, 95, 97
+                                                                       and 108
+======== ================= ================= ============ ============ ==================================
+
+The one hole in coverage is still the branch that stops ``SLOT_DROPS`` at
+65,535. Each draw put several mutants into the register block and the
+tracker, among them the range check of ``GAP_LIMIT`` (default 97, caught by
+config) and the restart of a gap timer (default 92, 106 and 110, caught by
+order and gap), and every one of those was caught. No survivor lies in the
+logic that release 1.2 changed. In the default draw, 95 loads a lane's head
+register during a flush and 108 keeps a decoder's header CRC result fresh,
+the same two that survived at the top in release 1.1 (top 94 and 106 above).
+The second draw's survivors are in the link counters (5 and 90, which act
+only on counts above 255), a lane's reset synchronizer (17), a lane's write
+pointer as the core sees it (28), a lane's write enable that ignores a full
+buffer (95 and 108) and a link's ``config_ready`` (97). They are release 1.1
+logic and were left as they are. The patched bench has not been run on
+netlists yet.
