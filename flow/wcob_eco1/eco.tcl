@@ -52,8 +52,12 @@ proc eco_cell {name master args} {
     lappend eco_cells $inst
 }
 
+# A register keeps its RTL name, with the brackets escaped as in the
+# database's other register names, so that the netlist and parasitics
+# writers keep the name whole instead of reading a bus bit.
 proc eco_register {name master data output} {
     global block database eco_cells new_registers
+    set name [string map [list \[ \\\[ \] \\\]] $name]
     set inst [odb::dbInst_create $block [$database findMaster $master] $name]
     connect_held [$inst findITerm D] [eco_net $data]
     connect_held [$inst findITerm QN] [eco_net $output]

@@ -32,6 +32,79 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_for_timing
 report_stage $results/6_eco "patched and routed"
 
+# edits
+# Every start cell is locked, so that only the patch's cells and new hold
+# cells can move.
+set block [ord::get_db_block]
+set database [ord::get_db]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_* [$inst getName]]
+            && ![string match u_config_regs.gap_last* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+
+# slew of the patch's nets
+# Synthesis leaves repair to the layout, and the patch's cells come from the
+# netlist as synthesized: one inverter of a limit bit drives 33 loads, which
+# sign-off read at 337 ps against 320. The driver of each net over the limit
+# that the patch made takes the next size up, in three rounds at most.
+proc larger_master {master} {
+    global database
+    if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem size fraction flag suffix]} {
+        return ""
+    }
+    for {set next [expr {$size + 1}]} {$next <= 16} {incr next} {
+        foreach candidate [list ${stem}${next}${flag}${suffix} ${stem}${next}${suffix} ${stem}${next}f${suffix}] {
+            if {[$database findMaster $candidate] ne "NULL"} { return $candidate }
+        }
+    }
+    return ""
+}
+# The limit is taken 10% tighter than Liberty's 320 ps for this repair
+# alone, since the flow's extraction reads these slews lower than sign-off.
+set_max_transition 288 [current_design]
+set sizes [open $results/6_eco.sizes.txt w]
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {[string match eco1_* [$inst getName]] || [string match u_config_regs.gap_last* [$inst getName]]} {
+                lappend drivers $inst
+            }
+        }
+    }
+    set changed 0
+    foreach inst [lsort -unique $drivers] {
+        set master [[$inst getMaster] getName]
+        set larger [larger_master $master]
+        if {$larger eq ""} {
+            puts "slew: [$inst getName] ($master) has no larger size"
+            continue
+        }
+        $inst swapMaster [$database findMaster $larger]
+        puts $sizes "[$inst getName] $master $larger"
+        incr changed
+    }
+    puts "slew repair, round $round: $changed drivers sized up"
+    if {!$changed} break
+}
+close $sizes
+set_max_transition 320 [current_design]
+detailed_placement
+
 # setup repair by threshold voltage
 # The patch's read path and limit write path came out up to 47 ps short at
 # the slow corner, and a few start paths lost some of their margin to the
@@ -40,8 +113,6 @@ report_stage $results/6_eco "patched and routed"
 # A faster threshold keeps each cell's footprint and wiring, so the cells on
 # every path under the top's 30 ps margin step from RVT to LVT to SLVT,
 # the patch's own cells first.
-set block [ord::get_db_block]
-set database [ord::get_db]
 proc faster_master {master} {
     global database
     foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
@@ -79,16 +150,6 @@ foreach {scope rounds} {eco1_* 3 * 2} {
 close $swaps
 
 # hold in both modes
-# Every start cell is locked, so that hold cells are placed round them.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-global_route -start_incremental
 repair_hold $hold_margin
 set_mode shift
 repair_hold $hold_margin
