@@ -317,13 +317,13 @@ The interface page, the RTL patch and the ECO scripts carry the fixes.
        the old limit sets the bit at the write's edge, the gap ends there,
        or else the new limit is compared with the count of the first
        counting cycle after the write. The rows say the same.
-     - ``test=gap_limit``
+     - ``test=gap``
    * - 2
      - Link 0 writes 16 and link 1 then writes 0. The row for two links
        said the later write stays, but 0 is out of range and is ignored.
      - low
      - The later write in range stays.
-     - ``test=gap_limit``
+     - ``test=gap``
    * - 3
      - A testbench that sees only the ports cannot tell the edge at which
        a timer starts, or at which a write lands when the response queue
@@ -333,14 +333,14 @@ The interface page, the RTL patch and the ECO scripts carry the fixes.
        registers a read returns, and that a request waits while the queue
        holds two responses. The testbench times each case from a write
        whose edge it sees.
-     - ``test=gap_limit``
+     - ``test=gap``
    * - 4
      - A read in the first cycle after a core reset cannot reach the block:
        the links find their markers first, up to 256 flits later.
      - low
      - The interface says when the first request after a core reset can be
        served, and the testbench checks the first read that is served.
-     - ``test=gap_limit``
+     - ``test=gap``
    * - 5
      - The plan's compare ``gap_count >= gap_limit`` read on the 10-bit
        timer fires a cycle late, and never at 1,024. A restart "while the
@@ -349,9 +349,9 @@ The interface page, the RTL patch and the ECO scripts carry the fixes.
      - The register holds the limit minus one, the timer is compared with
        it (``gap_timer >= gap_last``), and the timer restarts at the edge
        that sets the bit.
-     - ``test=gap``, ``test=gap_limit``, the ECO's equivalence check
+     - ``test=gap``, the ECO's equivalence check
    * - 6
-     - The ECO sweeps the old cones' dead gates, some 90 start cells, while
+     - The ECO sweeps the old cones' dead gates (114 start cells in the end), while
        a target allows no start cell to be removed but filler and taps.
      - high
      - Not eased. The swept cells are listed in the sign-off
