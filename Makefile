@@ -170,10 +170,12 @@ ci: signoff-bench signoff-bench-eco ci-flow signoff-early check-scan-link check-
 # the sign-off command on each, the project's own checks on the final
 # layouts and the hand-off views. It runs outside CI and goes on past a
 # failing step so that every miss shows. The top's layout needs only the
-# partition's views, so the partition's sign-off runs beside it, and the
-# sign-offs of release 1.1's top and of the ECO run side by side with the
-# cores split between them. The project's reports, checks and hand-off
-# views are those of the ECO's top, which is release 1.2.
+# partition's views, so the partition's sign-off runs beside it. The
+# sign-offs of release 1.1's top and of the ECO run one after the other,
+# since one of them alone took 36 GB of the machine's 47 at its peak, and
+# the ECO's equivalence proof and floorplan check run beside the first.
+# The project's reports, checks and hand-off views are those of the ECO's
+# top, which is release 1.2.
 # The layout repeats exactly only at a fixed thread count, so every stage
 # runs with eight. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -186,12 +188,11 @@ signoff:
 	$(MAKE) gds-eco THREADS=8 || status=1; \
 	wait $$link || status=1; \
 	cat build/logs/signoff_wcob_link.log; \
-	signoff run signoff/wcob.toml -j 7 $(SIGNOFF_ARGS) > build/logs/signoff_wcob.log 2>&1 & top=$$!; \
-	signoff run signoff/wcob_eco1.toml -j 8 $(SIGNOFF_ARGS) > build/logs/signoff_wcob_eco1.log 2>&1 & eco=$$!; \
+	signoff run signoff/wcob.toml -j 12 $(SIGNOFF_ARGS) > build/logs/signoff_wcob.log 2>&1 & top=$$!; \
 	$(MAKE) equiv-eco check-eco || status=1; \
 	wait $$top || status=1; \
-	wait $$eco || status=1; \
-	cat build/logs/signoff_wcob.log build/logs/signoff_wcob_eco1.log; \
+	cat build/logs/signoff_wcob.log; \
+	signoff run signoff/wcob_eco1.toml -j 14 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k reports TOP_RESULTS=$(ECO) || status=1; \
 	scripts/scan_shift_check.sh wcob_link $(LINK)/6_final.v || status=1; \
 	scripts/scan_shift_check.sh wcob $(ECO)/final.v $(LINK)/6_final.v || status=1; \
