@@ -63,6 +63,11 @@ P35 wcob      ECO, final         +37.5 ps     0         +6.0 ps  n/a      0     
 P36 wcob      sign-off, PASS     +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      commit d9dc54a, clean checkout
 L11 wcob_link release, PASS      +63.0 ps     0         +3.8 ps  none     0      2,993 um2, 64 %   layout of L10, commit c1101cd
 P37 wcob      release, PASS      +43.9 ps     0         +5.0 ps  n/a      0      67,126 cells      layout of P36, commit c1101cd
+E1  wcob_eco1 ECO, patched        -274.7 ps    -30,529   +6.0 ps  n/a      n/a    +957 cells        first RTL patch, stopped
+E2  wcob_eco1 ECO, final         +37.5 ps     0         +6.0 ps  n/a      0      +560, -51 cells   limit minus one, equiv fails
+E3  wcob_eco1 ECO, final         not kept     not kept  not kept n/a      0      +569, -91 cells   biases by bus, equiv fails
+E4  wcob_eco1 sign-off, stopped  +37.5 ps     0         +6.0 ps  n/a      0      +569, -114 cells  matches proved, slew fails
+E5  wcob_eco1 ECO, final         +36.0 ps     0         +6.0 ps  n/a      0      +569, -114 cells  flow of commit ee8f710
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -120,3 +125,10 @@ same as L8.
 L11 and P37 are the release bars of release 1.1 on the databases of L10
 and P36, from a checkout of commit c1101cd, which adds the whole run's
 ``runs/signoff.csv`` to d9dc54a (runs/release_1_1.rst).
+
+E1 to E5 are the ECO of release 1.2 on the databases of L10 and P35
+(runs/wcob_eco1/eco.rst). Their area column gives the cells that the ECO
+added and the start cells that it removed. Their slack figures are the
+flow's own extraction; E4 is the ECO's first whole sign-off run, stopped
+after about 20 minutes once its parasitics and electrical checks had
+failed.
