@@ -50,11 +50,11 @@ $(ECO)/patch.tcl: $(ECO)/synth.v $(TOP_BUILD)/final.v $(LINK_BUILD)/views/wcob_l
 
 $(ECO)/6_patch.odb $(ECO)/6_eco.odb $(ECO)/final.def: THREADS = 8
 
-$(ECO)/6_patch.odb: $(ECO)/patch.tcl $(TOP_BUILD)/final.def $(ECO_LATE) flow/wcob_eco1/eco.tcl
+$(ECO)/6_patch.odb: $(ECO)/patch.tcl $(TOP_BUILD)/final.def $(ECO_LATE) flow/wcob_eco1/eco.tcl flow/wcob_eco1/route.tcl
 	rm -f $(ECO)/6_patch.timing.txt
 	$(call layout,flow/wcob_eco1/eco.tcl,$(ECO)/6_patch.log)
 
-$(ECO)/6_eco.odb: $(ECO)/6_patch.odb $(ECO_LATE) flow/wcob_eco1/repair.tcl
+$(ECO)/6_eco.odb: $(ECO)/6_patch.odb $(ECO_LATE) flow/wcob_eco1/repair.tcl flow/wcob_eco1/route.tcl
 	rm -f $(ECO)/6_eco.timing.txt
 	$(call layout,flow/wcob_eco1/repair.tcl,$(ECO)/6_eco.log)
 

@@ -3,6 +3,7 @@
 set level wcob_eco1
 source flow/common.tcl
 source flow/wcob/corners.tcl
+source flow/wcob_eco1/route.tcl
 
 read_corner_libraries
 read_db $results/6_patch.odb
@@ -162,18 +163,7 @@ global_connect
 global_route -end_incremental
 
 # route the touched nets
-set route_seconds [expr {[info exists ::env(ROUTE_SECONDS)] ? $::env(ROUTE_SECONDS) : 900}]
-route_detail $results/6_eco.drc.rpt $route_seconds
-set fillers {}
-foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supply_pins
+route_touched $results/6_eco.drc.rpt
 
 extract_for_timing
 report_stage $results/6_eco "after repair"
