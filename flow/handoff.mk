@@ -58,6 +58,10 @@ handoff-lef-same: build/wcob/views/wcob.lef $(TOP_VIEWS)/wcob.lef
 	else \
 		echo "the top's LEF of $(TOP_HANDOFF) differs from release 1.1's:"; head -20 build/handoff_scratch/lef.diff; exit 1; \
 	fi
+	sed -f tests/cases/handoff_lef_missing_pin.sed $(TOP_VIEWS)/wcob.lef > build/handoff_scratch/wcob_eco_missing_pin.lef
+	if diff -q -I '^ *#' -I '^DATE' build/wcob/views/wcob.lef build/handoff_scratch/wcob_eco_missing_pin.lef > /dev/null; then \
+		echo "the LEF comparison passed an abstract without the pin home1_ready"; exit 1; \
+	fi
 
 # partition views that its finish and slow-corner sessions write beside their main file
 $(LINK_VIEWS)/wcob_link.v: $(LINK_VIEWS)/wcob_link_slow.lib ;
