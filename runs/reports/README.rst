@@ -20,5 +20,14 @@ b078ea6 wrote on the same databases of d9dc54a
 clock report at SS on the layout tool's own extraction, and the failing
 case of the flat timing report.
 
+``release_1_2_eco/`` holds the reports on the ECO of release 1.2 (layout E5
+of runs/wcob_eco1/eco.rst, flow of commit ee8f710), written with the scripts
+of commit c70d23a and ``TOP_RESULTS=build/wcob_eco1``: clock, flat timing,
+Gray-bus, Vt and cell reports, the hand-off read-back and manifest, and the
+patch script's report (``patch.rpt``). The top was read on the parasitics of
+the ECO's sign-off run, the partitions on the layout tool's extraction,
+because that working build held no partition sign-off run. These are not
+the reports of a whole run from a clean checkout.
+
 ``grid_drop.rpt`` is older. It compared grids on the top's floorplan of
 commit f6c8f83 (``make report-grid``), whose grid the later layouts keep.
