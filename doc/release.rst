@@ -1,6 +1,92 @@
 Cuphea-WCOB releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the ``GAP_LIMIT`` register, which sets after how many
+cycles an open gap is reported, and reads ``32'h5743_0002`` from
+``IDENT``. It is made as a functional ECO on the routed top of release 1.1
+(the ECO page), so the partitions, the floorplan, the clock tree and all
+but 114 of the top's placed cells are those of release 1.1. It is not
+released yet: the whole run from a clean checkout and the release bars
+have still to run, and its commit will be the one that records them.
+
+What changed
+~~~~~~~~~~~~
+
+- The register block holds the limit minus one in ten new scan flops and
+  answers at address 0x05. ``IDENT`` reads revision 2.
+- Each gap timer sets its bit when it holds the limit minus one or more,
+  and restarts there. With the limit at its reset value of 1,024 this is
+  exactly release 1.1's behaviour.
+- The change is kept as patches of the RTL and the testbench in ``eco/``,
+  which make applies to a copy. The ECO's stages are ``eco/eco.mk``,
+  ``flow/eco_patch.py`` and ``flow/wcob_eco1/``. The ECO has its own
+  sign-off configuration, ``signoff/wcob_eco1.toml``, with the top's locked
+  limits, a ``[frozen]`` table and the targets below.
+- The bench checks the new register and the timers from the ports in the
+  config and gap runs (the verification page).
+- The project's reports and the hand-off take the top's folder from
+  ``TOP_RESULTS``, and ``make signoff`` runs them on the ECO.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The partition, its layout and its views, the constraints, the floorplan,
+the power grid, the clock tree and the locked limits are those of release
+1.1, and so are the released RTL, testbench and layout scripts. The top's
+LEF read back equal to release 1.1's.
+
+Results so far
+~~~~~~~~~~~~~~
+
+These come from the ECO runs in a working build on release 1.1's
+databases (runs/wcob_eco1/eco.rst, layout E5 with the flow of commit
+ee8f710), and from the ECO's sign-off run of commit 7d3edc3 on that
+layout. They are not yet those of a whole run from a clean checkout.
+
+=========================================== ================= ========================
+target (top)                                release 1.1       release 1.2, ECO E5
+=========================================== ================= ========================
+start cells moved                                             0
+start cells removed, filler apart                             114, the swept dead logic
+                                                              (target 0, see below)
+cells added, at most 800                                      569 (the patch's own)
+nets rerouted, at most 3,561 (5%)                             2,464
+setup at SS, func, at least +41.2 ps        +43.9 ps          +45.0 ps
+core_clk skew and insertion through the     45.2 ps, 459.3 ps 45.2 ps, 459.3 ps
+hierarchy at SS, at most 60 and 595 ps
+top LEF, partition views                                      unchanged
+=========================================== ================= ========================
+
+The target of no removed start cell cannot hold beside the sweep of dead
+gates that the ECO asks for: the 114 cells are the old logic of the changed
+cones, left without loads by the patch. They are listed as exceptions of
+the frozen check, and the count is recorded without a bound.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The whole run ``make signoff SIGNOFF_ARGS=--record`` from a clean
+  checkout, which rebuilds release 1.1's top and then the ECO, and the
+  release bars on its databases.
+- The bench on the ECO's netlists outside the sign-off command's own
+  gate-level runs.
+- The protocol models, which the change does not touch.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== =====================================================================
+release     rebuild
+=========== =====================================================================
+1.0         ``make signoff`` in a checkout of commit 0c08c06
+1.1         ``make signoff`` in a checkout of commit c1101cd (the flow of d9dc54a)
+1.2         ``make signoff`` in a checkout of the commit that records it: it builds
+            release 1.1's top with the unchanged scripts, then the ECO on it
+=========== =====================================================================
+
 Release 1.1
 -----------
 

@@ -114,11 +114,19 @@ and one inverter of a limit bit drove 33 loads at 337 ps against 320. The
 names are now escaped like the database's others, and the repair round sizes
 up the patch's drivers.
 
+Checks of the project on E5
+---------------------------
+
+``make equiv-eco`` proved the ECO's netlist equal to the patched RTL in
+42 s (the equivalence tool's verdict EQUIVALENT). It had ended undecided
+after its 900 s budget on E3's layout, before the SAT proofs. The project's
+reports ran with ``TOP_RESULTS=build/wcob_eco1`` and passed, and ``make
+handoff`` with it built the top's views from the ECO, read them back and
+found the top's LEF equal to release 1.1's (runs/reports/release_1_2_eco/).
+
 Not run here
 ------------
 
-The ECO's whole sign-off run, the project's reports on the ECO's top and
-``make handoff`` with ``TOP_RESULTS`` are recorded in the release notes
-when they have run. ``make equiv-eco`` (the equivalence tool's proof against
-the patched RTL) ended undecided after its 900 s budget on E3's layout
-before the SAT proofs, and has not run on E5.
+The whole run ``make signoff`` from a clean checkout, which rebuilds
+release 1.1's top with its unchanged scripts and then the ECO, has not run.
+The ECO's sign-off run on E5 is recorded in runs/wcob_eco1/signoff.rst.

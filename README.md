@@ -9,9 +9,32 @@ and issues them on two home-slice ports toward the L2. It is built in ASAP7
 at a 941 ps core clock: four hardened link partitions (`wcob_link`) in a row
 under the PHY, and a top (`wcob`) with 1,024 slots in eight SRAMs.
 
+Release 1.2 adds a programmable gap time-out (`GAP_LIMIT`) and reads
+revision 2 from `IDENT`. It is made as a functional ECO on release 1.1's
+routed top (`doc/eco.rst`), and is not released yet: its whole sign-off run
+from a clean checkout is still to run. Release 1.1 is the signed-off
+release.
+
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
 ## Targets and results
+
+Release 1.2, the ECO. Layout E5 of `runs/wcob_eco1/eco.rst` (flow of
+commit ee8f710 on the databases of release 1.1's whole run) and the ECO's
+sign-off run of commit 7d3edc3 on it, in a working build. Every locked
+limit applies as for release 1.1.
+
+| target (top) | release 1.1 | release 1.2, ECO E5 |
+|---|---|---|
+| sign-off command | SIGNOFF PASS | see the status below |
+| start cells moved | | 0 |
+| start cells removed | | 114, the dead logic that the ECO sweeps (target 0, which the sweep cannot meet) |
+| cells added, at most 800 | | 569, the patch's own |
+| nets rerouted, at most 3,561 (5% of 71,223) | | 2,464 |
+| setup at SS, func, at least +41.2 ps | +43.9 ps | +45.0 ps |
+| hold, both modes | +5.0 ps | +5.0 ps |
+| core_clk skew and insertion through the hierarchy at SS, at most 60 and 595 ps | 45.2 ps, 459.3 ps | 45.2 ps, 459.3 ps |
+| top LEF and partition views | | unchanged, LEF read back equal |
 
 Release 1.1. The figures come from the whole sign-off run of commit
 d9dc54a from a clean checkout (`make signoff SIGNOFF_ARGS=--record`,
@@ -115,21 +138,26 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), proves the placed netlist equal to the RTL,
 runs the sign-off command's early checks on both levels, and runs the
 project's own floorplan, constraint, scan, reset, slot reuse and latency
-checks and the decoder proof. Other
-targets:
+checks and the decoder proof. It also runs the ECO configuration's lock,
+design and bench checks on the patched copy of the RTL and testbench.
+The run of commit 7d3edc3 took 20 minutes from a clean clone, beside a
+sign-off run. Other targets:
 
 | target | what it does |
 |---|---|
 | `make link`, `make top` | synthesis, floorplan and placement of a level, with its checks |
 | `make model` | the two Murphi protocol models (needs `apt-get install rumur`), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's reports and checks, and `make handoff`; 3 hours 18 minutes with eight threads for commit d9dc54a, most of it the top's timing audit |
+| `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command on the partition, release 1.1's top and the ECO, the project's reports and checks on the ECO, and `make handoff`; 3 hours 18 minutes for commit d9dc54a, before the ECO's stages and its own sign-off (about 2 h 40 min) were added |
+| `make eco-src`, `make synth-eco`, `make patch-eco`, `make layout-eco`, `make gds-eco` | the release 1.2 ECO stage by stage: the patched copy, its synthesis, the patch, the two layout rounds and finish, the GDS |
+| `make equiv-eco`, `make check-eco` | the ECO's netlist proved equal to the patched RTL, and its floorplan and scan check |
 | `make report-paths`, `make report-repair` | the top's worst setup paths, earliest and latest core_clk sinks, and repair cells by the step that added them (analysis, not judged) |
-| `make handoff` | the views of both levels from their final layouts, with the Gray-bus, clock and latency reports and a manifest, in `build/handoff/`, and a read-back check of the top's abstract and timing models |
+| `make handoff` | the views of both levels from their final layouts, with the Gray-bus, clock and latency reports and a manifest, in `build/handoff/`, and a read-back check of the top's abstract and timing models; with `TOP_RESULTS=build/wcob_eco1` the top's views come from the ECO, and its LEF is compared with release 1.1's |
 
 The project needs the sign-off command `signoff` (version 1.6d) and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
-names with their versions. `tools/` holds everything that names a tool. The
+names with their versions. The ECO's patch script needs the Python package
+python-sat (`pip install python-sat`). `tools/` holds everything that names a tool. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` is not
 committed.
 
