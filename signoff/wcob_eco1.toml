@@ -79,6 +79,11 @@ figure = "placed_cells"
 [[goal]]
 figure = "power_mw"
 
+# The top's own logic and trees: all power but that of the SRAMs and partitions
+[[goal]]
+figure = "top_own_power_mw"
+value = "power_mw - macro_power_mw"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wcob.func.sdc"]
