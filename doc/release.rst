@@ -60,6 +60,12 @@ hierarchy at SS, at most 60 and 595 ps
 top LEF, partition views                                      unchanged
 =========================================== ================= ========================
 
+The ECO's sign-off run on E5 passed every check of the design, 29 in all,
+and failed ``levels`` and ``record`` only because the working build held
+no sign-off run of the partition and ``runs/signoff.csv`` no row for the
+ECO (runs/wcob_eco1/signoff.rst). The top's own power on the workload is
+28.88 mW against release 1.1's 28.83 mW.
+
 The target of no removed start cell cannot hold beside the sweep of dead
 gates that the ECO asks for: the 114 cells are the old logic of the changed
 cones, left without loads by the patch. They are listed as exceptions of

@@ -68,6 +68,7 @@ E2  wcob_eco1 ECO, final         +37.5 ps     0         +6.0 ps  n/a      0     
 E3  wcob_eco1 ECO, final         not kept     not kept  not kept n/a      0      +569, -91 cells   biases by bus, equiv fails
 E4  wcob_eco1 sign-off, stopped  +37.5 ps     0         +6.0 ps  n/a      0      +569, -114 cells  matches proved, slew fails
 E5  wcob_eco1 ECO, final         +36.0 ps     0         +6.0 ps  n/a      0      +569, -114 cells  flow of commit ee8f710
+E6  wcob_eco1 sign-off, FAIL      +45.0 ps     0         +5.0 ps  n/a      0      67,581 cells      layout of E5, commit 7d3edc3
 === ========= ================== ============ ========= ======== ======== ====== ================= ==============================
 
 Hold is the worst of SS and FF. Overflow is the global route's, in tracks.
@@ -131,4 +132,7 @@ E1 to E5 are the ECO of release 1.2 on the databases of L10 and P35
 added and the start cells that it removed. Their slack figures are the
 flow's own extraction; E4 is the ECO's first whole sign-off run, stopped
 after about 20 minutes once its parasitics and electrical checks had
-failed.
+failed. E6 is the ECO's whole sign-off run on E5, which passed every
+check of the design and failed only ``levels`` and ``record``, because the
+working build held no sign-off run of the partition and
+``runs/signoff.csv`` no row for the ECO (runs/wcob_eco1/signoff.rst).

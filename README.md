@@ -26,7 +26,7 @@ limit applies as for release 1.1.
 
 | target (top) | release 1.1 | release 1.2, ECO E5 |
 |---|---|---|
-| sign-off command | SIGNOFF PASS | see the status below |
+| sign-off command, ECO configuration | SIGNOFF PASS | 29 checks passed; `levels` and `record` failed, for want of the partition's own run in the working build and of the ECO's row in `runs/signoff.csv` (`runs/wcob_eco1/signoff.rst`) |
 | start cells moved | | 0 |
 | start cells removed | | 114, the dead logic that the ECO sweeps (target 0, which the sweep cannot meet) |
 | cells added, at most 800 | | 569, the patch's own |
@@ -35,6 +35,7 @@ limit applies as for release 1.1.
 | hold, both modes | +5.0 ps | +5.0 ps |
 | core_clk skew and insertion through the hierarchy at SS, at most 60 and 595 ps | 45.2 ps, 459.3 ps | 45.2 ps, 459.3 ps |
 | top LEF and partition views | | unchanged, LEF read back equal |
+| top's own power on the workload | 28.83 mW | 28.88 mW |
 
 Release 1.1. The figures come from the whole sign-off run of commit
 d9dc54a from a clean checkout (`make signoff SIGNOFF_ARGS=--record`,
@@ -110,6 +111,17 @@ then gave SIGNOFF PASS on both levels on the same databases, with every
 figure the same as in the whole run (`runs/release_1_1.rst`). The release
 notes are `doc/release.rst`.
 
+Release 1.2 adds `GAP_LIMIT` by a functional ECO on release 1.1's routed
+top. The change, its review, the patched RTL and bench, the ECO's stages,
+its sign-off configuration and the plumbing that runs the reports and the
+hand-off on the ECO are in place. On the ECO's layout E5 in a working build
+the sign-off command ran once in full (`runs/wcob_eco1/signoff.rst`), the
+equivalence tool proved the netlist equal to the patched RTL, the scan
+shift, reset, floorplan and report checks passed, and the hand-off read
+back with the top's LEF equal to release 1.1's. What release 1.2 still
+needs is the whole run `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout and the release bars on its databases.
+
 Both levels are signed off at release 1.1. Two of its own targets, the
 top's cell count and power, are missed after more than three attempts each
 (`runs/wcob/repair_rework.rst`). They stand in the sign-off configuration
@@ -119,6 +131,7 @@ met.
 
 | closed | open |
 |---|---|
+| release 1.2: change reviewed and specified, RTL and bench patches, mutants and coverage on the patch, ECO with 569 cells added and equivalence proved, targets met but one | release 1.2: the whole run from a clean checkout and the release bars; target "no start cell removed" missed by the 114 dead cells that the ECO's sweep removes |
 | specification, interface, review record, protocol models | release 1.1 target missed: top cells 67,126 against 60,500 (best trial 65,843), from long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
 | RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | release 1.1 target missed: top power 28.83 mW against release 1.0's 28.29 mW (best trial 28.37 mW), from registers sized up by setup repair and longer clock leaves |
 | release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
