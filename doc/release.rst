@@ -63,8 +63,9 @@ top LEF, partition views                                      unchanged
 The ECO's sign-off run on E5 passed every check of the design, 29 in all,
 and failed ``levels`` and ``record`` only because the working build held
 no sign-off run of the partition and ``runs/signoff.csv`` no row for the
-ECO (runs/wcob_eco1/signoff.rst). The top's own power on the workload is
-28.88 mW against release 1.1's 28.83 mW.
+ECO. With the partition's run made in the same build, ``levels`` passed
+(runs/wcob_eco1/signoff.rst). The workload draws 144.03 mW, of which
+28.88 mW is the top's own, against release 1.1's 143.99 and 28.83 mW.
 
 The target of no removed start cell cannot hold beside the sweep of dead
 gates that the ECO asks for: the 114 cells are the old logic of the changed

@@ -52,12 +52,29 @@ hold, both modes                         +5.0 ps       +5.0 ps
 cells added, removed, resized, moved                   569, 114, 15, 0
 nets rerouted                                          2,464
 placed cells                             67,126        67,581
-top's own power on the workload          28.83 mW      28.88 mW
+power on the workload, all and own       143.99, 28.83 144.03, 28.88 mW (below)
 synthesized cells                        46,260        48,829
 ======================================== ============= ==========================
 
 The total power of this run, 121.25 mW, leaves out the four partitions,
 whose power the top takes from the partition's own sign-off run; with no
-such run in the build, they counted as nothing. The SRAMs drew 92.38 mW as
-before, so the top's own share is 28.88 mW against release 1.1's 28.83 mW.
-The DRC deck ran on 168 of the die's 840 windows, as the command draws them.
+such run in the build, they counted as nothing. The DRC deck ran on 168 of
+the die's 840 windows, as the command draws them.
+
+Afterwards the partition's own sign-off ran in the same build
+(``signoff run signoff/wcob_link.toml``, SIGNOFF PASS, 28 checks, its
+``record`` check within 2% of ``runs/signoff.csv``), and then ``signoff run
+signoff/wcob_eco1.toml --only levels,power,goals``:
+
+::
+
+  PASS  power        19 of 19 items passed, 667 s
+          note: each wcob_link counts with the 5.695 mW of its own run
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: power_mw=144.03 top_own_power_mw=28.875
+
+With the partitions counted the workload draws 144.03 mW against release
+1.1's 143.99 mW, and the top's own share is 28.88 mW against 28.83 mW. That
+run's goals check failed as a partial run's must, since it measured none of
+the layout's figures. Only ``record`` is then left, which the whole run with
+``--record`` writes.

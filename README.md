@@ -26,7 +26,7 @@ limit applies as for release 1.1.
 
 | target (top) | release 1.1 | release 1.2, ECO E5 |
 |---|---|---|
-| sign-off command, ECO configuration | SIGNOFF PASS | 29 checks passed; `levels` and `record` failed, for want of the partition's own run in the working build and of the ECO's row in `runs/signoff.csv` (`runs/wcob_eco1/signoff.rst`) |
+| sign-off command, ECO configuration | SIGNOFF PASS | 29 checks passed; `levels` failed for want of the partition's own run in the working build and passed once it had run, and `record` fails until a run with `--record` writes the ECO's row in `runs/signoff.csv` (`runs/wcob_eco1/signoff.rst`) |
 | start cells moved | | 0 |
 | start cells removed | | 114, the dead logic that the ECO sweeps (target 0, which the sweep cannot meet) |
 | cells added, at most 800 | | 569, the patch's own |
@@ -35,7 +35,7 @@ limit applies as for release 1.1.
 | hold, both modes | +5.0 ps | +5.0 ps |
 | core_clk skew and insertion through the hierarchy at SS, at most 60 and 595 ps | 45.2 ps, 459.3 ps | 45.2 ps, 459.3 ps |
 | top LEF and partition views | | unchanged, LEF read back equal |
-| top's own power on the workload | 28.83 mW | 28.88 mW |
+| power on the workload, all and the top's own | 143.99 mW, 28.83 mW | 144.03 mW, 28.88 mW |
 
 Release 1.1. The figures come from the whole sign-off run of commit
 d9dc54a from a clean checkout (`make signoff SIGNOFF_ARGS=--record`,
@@ -153,7 +153,7 @@ runs the sign-off command's early checks on both levels, and runs the
 project's own floorplan, constraint, scan, reset, slot reuse and latency
 checks and the decoder proof. It also runs the ECO configuration's lock,
 design and bench checks on the patched copy of the RTL and testbench.
-The run of commit 7d3edc3 took 20 minutes from a clean clone, beside a
+The run of commit 96213bf took 17 minutes from a clean clone, beside a
 sign-off run. Other targets:
 
 | target | what it does |
