@@ -17,6 +17,9 @@ release.
 
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
+The picture is release 1.1's routed top, which the ECO of release 1.2
+keeps: it adds 569 cells and moves none.
+
 ## Targets and results
 
 Release 1.2, the ECO. Layout E5 of `runs/wcob_eco1/eco.rst` (flow of
