@@ -125,7 +125,8 @@ First review
      - medium
      - The transport and bank input registers are dropped. Both levels are
        counted at the first synthesis and the planned sizes corrected,
-       without padding or cutting function.
+       without cutting function. The link queue depth is set as the
+       specification's section Link partition says.
      - first synthesis of each level (runs/)
    * - 12
      - The 5,400 um2 partition outline was sized at 0.12 um2 a cell, but

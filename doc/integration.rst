@@ -165,6 +165,8 @@ reset                domain                        behaviour at the pins
 ``l<L>_rx_rst<N>_n`` ``l<L>_rx_clk<N>``, one lane  asserted asynchronously, synchronized in the lane's own domain.
                                                    While any lane of a link is in reset, that link's four buffers
                                                    read as empty and the link searches for a marker.
+                                                   A lane reset must stay low for at least two cycles of
+                                                   its lane clock.
 ==================== ============================= ================================================================
 
 Every reset is synchronized in its own domain and then passes two more
@@ -323,6 +325,7 @@ interface page, section Sender rules. In short:
 
 Rule 7 binds the fabric as well as the sender. The credit port and the
 configuration response port must return to the sender on one ordered path.
+Neither home slice's ready may wait for transfers on the other port.
 Rules 3, 5, 7 and 8 came from counterexamples of the protocol models, which
 the specification describes under Protocol models.
 

@@ -289,7 +289,9 @@ offered on its port only when no older transfer of the same source is still
 waiting on either port. Order between sources is free. When a port is free,
 it offers the oldest of its waiting transfers that no older transfer of its
 source holds back at that time, and holds that offer until it is taken, even
-if an older transfer becomes free to leave in the meantime.
+if an older transfer becomes free to leave in the meantime. The two ports
+share one output buffer, so a port held not ready stops the other once the
+buffer holds only its transfers.
 
 Gap status. While a source's head slot is empty and any of its other slots is
 full, the source's gap timer counts cycles. The count of a cycle is the
@@ -318,7 +320,8 @@ Configuration registers
 -----------------------
 
 Requests from the four links are served one per cycle, in round-robin order
-between links. Each gets one response on the response port, with its link
+between links. A link's next request is taken no sooner than three cycles
+after its previous one. Each gets one response on the response port, with its link
 and tag. A read of an unlisted address returns 0, and a write to it does
 nothing. Addresses are register numbers. A request is carried out at the
 edge at which its response enters the two-entry response queue. A read
@@ -337,7 +340,7 @@ marker period of 256 flits after the lanes deliver words).
 address   register         access content
 ========= ================ ====== ===============================================================
 0x00      ``IDENT``        RO     ``32'h5743_0002`` (release 1.1: ``32'h5743_0001``)
-0x01      ``SCRATCH``      RW     32 bits with no effect, for testing the configuration path
+0x01      ``SCRATCH``      RW     32 bits with no effect, for testing the configuration path, resets to 0
 0x02      ``GAP_STATUS``   RW1C   bit s: source s has had a gap open for ``GAP_LIMIT`` cycles
 0x03      ``LINK_STATUS``  RO     bit L: link L aligned; bit 4+L: link L has seen a restart
 0x04      ``SLOT_DROPS``   RW     stores dropped outside the window or at a full slot
@@ -406,6 +409,9 @@ reset                     effect
 ``l<L>_rx_rst<N>_n``      clears that lane's input register, buffer and write pointer. While any lane of a
                           link is in reset, the link's four buffers read as empty and the link searches for a
                           marker. A packet in progress is lost, and nothing is counted for it.
+                          The lane takes words again from the sixth rising edge of its clock after the pin
+                          rises (the seventh where the pin rises close to an edge).
+                          A lane reset must stay low for at least two cycles of its lane clock.
 ========================= ================================================================================
 
 A lane reset loses at most the packets in flight on its link. The sender's

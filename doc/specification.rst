@@ -153,12 +153,14 @@ headers packet after packet.
 
 The link queue holds ``LINK_QUEUE_DEPTH`` stores (source 4, sequence 7,
 address 32, mask 32 and data 256 bits, 331 in all). The requirements allow 2
-to 6 entries. We planned 4 and set the depth at the first synthesis. At
-depth 4 the partition synthesized to 11,390 cells, far below the
-requirements' estimate of 26,000, and each entry adds about 990 cells, so
-the depth is 6, the largest allowed and the nearest to that estimate. The
-workload still measures 1,167 stores per 1,000 cycles at that depth. The
-configuration queue holds two requests. The decoder never waits, so a
+to 6 entries, and the depth is 6. The workload measures 1,167 stores per
+1,000 cycles at depth 4 and at depth 6, above the required 1,150, so
+throughput did not decide between them. We chose 6 at the first synthesis
+because it is the allowed depth nearest to the requirements' estimate of
+26,000 cells: the partition synthesized to 11,390 cells at depth 4, and each
+entry adds about 990. The two entries above depth 4 are therefore logic added
+toward a size, about 2,000 cells per partition that the throughput does not
+need. The configuration queue holds two requests. The decoder never waits, so a
 packet that finds its queue full is dropped and counted, as the interface
 page describes.
 
@@ -583,8 +585,9 @@ strip                             about 140 x 560 um       139.1 x 556.4 um     
                                                                                               75,600 to 80,300 um2
 ================================= ======================== ================================== ============================
 
-The function listed in this page accounts for both counts, and nothing was
-added or left out to reach a size. Layout adds clock trees, port buffers,
+The function listed in this page accounts for both counts. Nothing was left
+out to reach a size, and nothing was added but the link queue's two entries
+above depth 4 (section Link partition). Layout adds clock trees, port buffers,
 repair and hold cells. The routed layout of release 1.1 (commit d9dc54a)
 holds 15,364 cells in the partition and 67,126 in the top, taps and fill
 apart, or 128,582 for the block, of which 1,533 are hold cells. Release 1.0
