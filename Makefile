@@ -117,7 +117,7 @@ clean-top:
 
 # project checks that need no layout
 
-.PHONY: latency check-reset-x check-slot-reuse check-decode-proof check-scan-cases check-scan-link signoff-bench \
+.PHONY: latency check-reset-x check-slot-reuse check-handshake check-decode-proof check-scan-cases check-scan-link signoff-bench \
 	signoff-early ci
 
 latency:
@@ -133,6 +133,16 @@ check-reset-x:
 check-slot-reuse:
 	scripts/slot_reuse_check.sh
 	scripts/slot_reuse_check.sh tests/cases/slot_reuse_write_in_read.patch 2>&1 | grep -q 'is written in a cycle in which it is read'
+
+# The sender's time-out recovers a restart handshake lost to the marker
+# search or to a CRC error, and every response meets the bound, on both
+# releases' RTL. A sender without the time-out hangs in the handshake.
+check-handshake: $(ECO_SRC)/patched
+	scripts/handshake_check.sh
+	scripts/handshake_check.sh -r $(ECO_SRC)/rtl
+	scripts/handshake_check.sh tests/cases/handshake_no_timeout.patch > build/checks/handshake/no_timeout.log 2>&1 || true
+	grep -q '^handshake: power_up failed: link [0-3] never showed its restart bit' build/checks/handshake/no_timeout.log
+	grep -q '^handshake: read_crc failed: link [0-3] never showed its restart bit' build/checks/handshake/no_timeout.log
 
 # The decoder with its header CRC result reloaded in every cycle equals the
 # decoder as written, and a decoder that never loads it does not
@@ -164,7 +174,7 @@ signoff-early: $(LINK)/3_place.def $(TOP)/synth.v
 
 # continuous integration, as the README gives it
 ci: signoff-bench signoff-bench-eco ci-flow signoff-early check-scan-link check-reset-x check-slot-reuse \
-	check-decode-proof check-scan-cases latency
+	check-handshake check-decode-proof check-scan-cases latency
 
 # Every level from a clean checkout to GDS, the ECO of release 1.2 included,
 # the sign-off command on each, the project's own checks on the final
