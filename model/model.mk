@@ -8,16 +8,23 @@ MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 
 MODELS := store_protocol commit_pipeline
-MODEL_CASES := store_protocol_no_restart_repeat commit_pipeline_no_order_rule
+MODEL_CASES := store_protocol_no_restart_repeat store_protocol_no_timeout store_protocol_tag_reused \
+  store_protocol_no_lag_bound commit_pipeline_no_order_rule
 
 # A finished sender leaves no rule enabled, so only a state with none is a deadlock there
 MODEL_FLAGS_store_protocol := --deadlock-detection stuck
 MODEL_FLAGS_commit_pipeline := --deadlock-detection stuttering
 MODEL_FLAGS_store_protocol_no_restart_repeat := $(MODEL_FLAGS_store_protocol)
+MODEL_FLAGS_store_protocol_no_timeout := $(MODEL_FLAGS_store_protocol)
+MODEL_FLAGS_store_protocol_tag_reused := $(MODEL_FLAGS_store_protocol)
+MODEL_FLAGS_store_protocol_no_lag_bound := $(MODEL_FLAGS_store_protocol)
 MODEL_FLAGS_commit_pipeline_no_order_rule := $(MODEL_FLAGS_commit_pipeline)
 
 # violation each broken variant must report
 MODEL_CASE_EXPECT_store_protocol_no_restart_repeat := current store dropped before restart
+MODEL_CASE_EXPECT_store_protocol_no_timeout := every link can reach running
+MODEL_CASE_EXPECT_store_protocol_tag_reused := late response taken for the current read
+MODEL_CASE_EXPECT_store_protocol_no_lag_bound := head never passes the sender
 MODEL_CASE_EXPECT_commit_pipeline_no_order_rule := home port out of sequence order
 
 .PHONY: model model-tools
@@ -53,6 +60,9 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 # broken variants
 
 $(MODEL_BUILD)/store_protocol_no_restart_repeat.m: model/store_protocol.m
+$(MODEL_BUILD)/store_protocol_no_timeout.m: model/store_protocol.m
+$(MODEL_BUILD)/store_protocol_tag_reused.m: model/store_protocol.m
+$(MODEL_BUILD)/store_protocol_no_lag_bound.m: model/store_protocol.m
 $(MODEL_BUILD)/commit_pipeline_no_order_rule.m: model/commit_pipeline.m
 
 $(MODEL_CASES:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: tests/cases/%.patch

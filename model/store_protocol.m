@@ -3,12 +3,18 @@
 const
   SOURCES: 1;
   LINKS: 2;
-  WINDOW: 4;
-  SEQS: 8;
+  -- A window of 2 keeps the run short. It opens no gap while a release is on
+  -- its way, so no resent copy falls a window behind the head, and the variant
+  -- without the lag bound uses a window of 3.
+  WINDOW: 2;
+  SEQS: 4;
   LINK_DEPTH: 3;
   RETURN_DEPTH: 4;
-  MAX_LOSSES: 1;
+  LOSSES_PER_LINK: 2;
   MAX_RESETS: 1;
+  -- Requests carry 8-bit tags. Two values suffice here because the sender
+  -- does not use a tag again while a response with it can still arrive.
+  TAGS: 2;
 
   -- protocol choices, each of which the model was also run without
   RESTART_REPEAT: true;
@@ -17,16 +23,21 @@ const
   ORDERED_RETURN: true;
   IDLE_RESEND: true;
   DUPLICATE_LAG_BOUND: true;
+  GIVE_UP_READS: true;
+  TAG_REUSE_AFTER_RESPONSE: true;
 
 type
   source_t: 0..SOURCES-1;
-  link_t: 0..LINKS-1;
+  -- the links are alike, so mirrored states are checked once
+  link_t: scalarset(LINKS);
   seq_t: 0..SEQS-1;
   slot_t: 0..WINDOW-1;
   epoch_t: 0..MAX_RESETS;
   count_t: 0..WINDOW;
   depth_t: 0..LINK_DEPTH;
   return_depth_t: 0..RETURN_DEPTH;
+  loss_t: 0..LOSSES_PER_LINK;
+  tag_t: 0..TAGS-1;
 
   packet_kind_t: enum { STORE, RESTART, STATUS_READ };
   return_kind_t: enum { RELEASE, RESPONSE };
@@ -38,6 +49,7 @@ type
     source: source_t;
     seq: seq_t;
     epoch: epoch_t;
+    tag: tag_t;
   end;
 
   link_queue_t: record
@@ -58,6 +70,8 @@ type
     link: link_t;
     restarted: boolean;
     epoch: epoch_t;
+    tag: tag_t;
+    current: boolean;
   end;
 
   return_queue_t: record
@@ -76,13 +90,14 @@ var
   -- links and the return path
   link: array [link_t] of link_queue_t;
   returns: return_queue_t;
-  losses: 0..MAX_LOSSES;
+  losses: array [link_t] of loss_t;
 
   -- sender
   base: array [source_t] of seq_t;
   next: array [source_t] of seq_t;
   quiet: array [source_t] of boolean;
   mode: array [link_t] of link_mode_t;
+  read_tag: array [link_t] of tag_t;
   sender_epoch: epoch_t;
   zero_expected: 0..SOURCES;
 
@@ -105,7 +120,7 @@ begin
   return link[l].count < LINK_DEPTH;
 end;
 
-procedure push(l: link_t; k: packet_kind_t; s: source_t; q: seq_t);
+procedure push(l: link_t; k: packet_kind_t; s: source_t; q: seq_t; t: tag_t);
 var position: depth_t;
 begin
   position := link[l].count;
@@ -113,6 +128,7 @@ begin
   link[l].entry[position].source := s;
   link[l].entry[position].seq := q;
   link[l].entry[position].epoch := sender_epoch;
+  link[l].entry[position].tag := t;
   link[l].count := position + 1;
 end;
 
@@ -125,6 +141,18 @@ begin
   end;
   link[l].count := link[l].count - 1;
   undefine link[l].entry[link[l].count];
+end;
+
+function read_on_link(l: link_t): boolean;
+begin
+  for i: 0..LINK_DEPTH-1 do
+    if i < link[l].count then
+      if link[l].entry[i].kind = STATUS_READ then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function store_in_flight(s: source_t; q: seq_t): boolean;
@@ -178,7 +206,9 @@ begin
   returns.count := position + 1;
 end;
 
-procedure send_response(l: link_t; restarted: boolean; e: epoch_t);
+-- current is a check only and tells whether the response answers the read
+-- the sender waits for. The sender itself sees the tag alone.
+procedure send_response(l: link_t; restarted: boolean; e: epoch_t; t: tag_t; current: boolean);
 var position: return_depth_t;
 begin
   position := returns.count;
@@ -186,6 +216,8 @@ begin
   returns.entry[position].link := l;
   returns.entry[position].restarted := restarted;
   returns.entry[position].epoch := e;
+  returns.entry[position].tag := t;
+  returns.entry[position].current := current;
   returns.count := position + 1;
 end;
 
@@ -210,6 +242,29 @@ begin
     end;
   end;
   return false;
+end;
+
+function response_pending(l: link_t; t: tag_t): boolean;
+begin
+  for i: 0..RETURN_DEPTH-1 do
+    if i < returns.count then
+      if returns.entry[i].kind = RESPONSE & returns.entry[i].link = l & returns.entry[i].tag = t then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure retire_responses(l: link_t);
+begin
+  for i: 0..RETURN_DEPTH-1 do
+    if i < returns.count then
+      if returns.entry[i].kind = RESPONSE & returns.entry[i].link = l then
+        returns.entry[i].current := false;
+      end;
+    end;
+  end;
 end;
 
 -- With an unordered return path a response may overtake older releases.
@@ -249,7 +304,7 @@ ruleset s: source_t; l: link_t do
     mode[l] = RUNNING & !quiet[s] & outstanding(s) < WINDOW & link_room(l)
   ==>
   begin
-    push(l, STORE, s, next[s]);
+    push(l, STORE, s, next[s], 0);
     next[s] := (next[s] + 1) % SEQS;
   end;
 
@@ -259,7 +314,7 @@ ruleset s: source_t; l: link_t do
   ==>
   begin
     gap[s] := false;
-    push(l, STORE, s, base[s]);
+    push(l, STORE, s, base[s], 0);
   end;
 
   -- A quiet source whose last store was lost has no later store to open a
@@ -269,7 +324,7 @@ ruleset s: source_t; l: link_t do
     & !store_in_flight(s, base[s]) & !release_pending(s) & link_room(l)
   ==>
   begin
-    push(l, STORE, s, base[s]);
+    push(l, STORE, s, base[s], 0);
   end;
 end;
 
@@ -289,7 +344,7 @@ ruleset l: link_t do
     mode[l] = SEND_RESTART & link_room(l)
   ==>
   begin
-    push(l, RESTART, 0, 0);
+    push(l, RESTART, 0, 0, 0);
     if RESTART_REPEAT then
       mode[l] := SEND_READ;
     else
@@ -301,15 +356,29 @@ ruleset l: link_t do
     !RESTART_AFTER_READ_ONLY & mode[l] = WAIT_READ & link_room(l)
   ==>
   begin
-    push(l, RESTART, 0, 0);
+    push(l, RESTART, 0, 0, 0);
   end;
 
+  -- a tag is not used again while a response with it can reach the sender
   rule "read link status"
     mode[l] = SEND_READ & link_room(l)
+    & (!TAG_REUSE_AFTER_RESPONSE | !response_pending(l, (read_tag[l] + 1) % TAGS))
   ==>
   begin
-    push(l, STATUS_READ, 0, 0);
+    read_tag[l] := (read_tag[l] + 1) % TAGS;
+    push(l, STATUS_READ, 0, 0, read_tag[l]);
     mode[l] := WAIT_READ;
+  end;
+
+  -- The block answers a read within B cycles of its last lane word or never,
+  -- so once the time-out expires the read and the restart ahead of it have
+  -- left the link. The response may still be on its way back.
+  rule "give up link status read"
+    GIVE_UP_READS & mode[l] = WAIT_READ & !read_on_link(l)
+  ==>
+  begin
+    retire_responses(l);
+    mode[l] := SEND_RESTART;
   end;
 
   rule "receive link status"
@@ -323,14 +392,16 @@ ruleset l: link_t do
     remove_return(position);
     if IGNORE_STALE_RESPONSES & message.epoch != sender_epoch then
       -- a response to a read sent before the sender saw the core reset
-    elsif mode[l] = WAIT_READ then
+    elsif mode[l] = WAIT_READ & message.tag = read_tag[l] then
+      assert message.current "late response taken for the current read";
       if message.restarted then
         mode[l] := RUNNING;
       else
         mode[l] := SEND_RESTART;
       end;
     else
-      assert !IGNORE_STALE_RESPONSES "unexpected link status response";
+      -- late, to a read given up
+      assert mode[l] != RUNNING "unexpected link status response";
     end;
   end;
 end;
@@ -355,7 +426,9 @@ begin
         next[s] := 0;
         quiet[s] := false;
       end;
+      -- reads still outstanding count as given up
       for l: link_t do
+        retire_responses(l);
         mode[l] := SEND_RESTART;
       end;
       zero_expected := SOURCES - 1;
@@ -375,10 +448,10 @@ end;
 ruleset l: link_t do
   -- a CRC error or a lane reset
   rule "lose packet"
-    link[l].count > 0 & losses < MAX_LOSSES
+    link[l].count > 0 & losses[l] < LOSSES_PER_LINK
   ==>
   begin
-    losses := losses + 1;
+    losses[l] := losses[l] + 1;
     pop(l);
   end;
 
@@ -396,7 +469,8 @@ ruleset l: link_t do
       restart_seen[l] := true;
 
     case STATUS_READ:
-      send_response(l, restart_seen[l], packet.epoch);
+      send_response(l, restart_seen[l], packet.epoch, packet.tag,
+                    mode[l] = WAIT_READ & packet.epoch = sender_epoch & !read_on_link(l));
 
     case STORE:
       index := packet.seq % WINDOW;
@@ -482,12 +556,13 @@ begin
     link[l].count := 0;
     undefine link[l].entry;
     mode[l] := SEND_RESTART;
+    read_tag[l] := 0;
+    losses[l] := 0;
   end;
   returns.count := 0;
   undefine returns.entry;
   block_epoch := 0;
   sender_epoch := 0;
-  losses := 0;
   zero_expected := 0;
 end;
 
@@ -507,3 +582,6 @@ invariant "head never passes the sender"
 
 liveness "every store can be released"
   forall s: source_t do outstanding(s) = 0 end;
+
+liveness "every link can reach running"
+  forall l: link_t do mode[l] = RUNNING end;
