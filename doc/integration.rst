@@ -186,10 +186,11 @@ release ``core_rst_n``. The restart handshake follows:
    every source at sequence number 0.
 3. On each link it sends one restart packet followed by a read of
    ``LINK_STATUS``, and no stores.
-4. If the read shows the link's restart bit (bit 4+L) clear, it sends the
-   next restart and read, never while an earlier read is outstanding. A
-   restart that arrives before the link has realigned is lost, which is why
-   it is repeated.
+4. If the read shows the link's restart bit (bit 4+L) clear, or gets no
+   response within the sender's time-out (rule 4 below), it sends the next
+   restart and read, never while an earlier read is outstanding. A restart
+   or read that arrives before the link has found its marker is dropped,
+   so the first handshakes usually end in a time-out and are repeated.
 5. Once a read shows the bit set, stores may follow on that link.
 
 Until step 5 a link drops every store it receives and counts it in
@@ -314,7 +315,11 @@ interface page, section Sender rules. In short:
    oldest unreleased store when it reads that source's ``GAP_STATUS`` bit
    set (and clears the bit), and also when the source has had no release
    for 2,000 cycles.
-4. A link has at most two configuration requests outstanding.
+4. A link has at most two configuration requests outstanding. A request
+   with no response 32 core cycles after the last lane word of its pad,
+   counting only cycles with ``config_rsp_ready`` high, was lost and never
+   carried out. The sender gives it up then, with its own delays added, and
+   ignores a later response whose tag matches no outstanding request.
 5. After a core reset the sender runs the restart handshake of the section
    Resets above.
 6. Packets start at even flit positions only.
@@ -326,7 +331,7 @@ interface page, section Sender rules. In short:
 Rule 7 binds the fabric as well as the sender. The credit port and the
 configuration response port must return to the sender on one ordered path.
 Neither home slice's ready may wait for transfers on the other port.
-Rules 3, 5, 7 and 8 came from counterexamples of the protocol models, which
+Rules 3, 4, 5, 7 and 8 came from counterexamples of the protocol models, which
 the specification describes under Protocol models.
 
 Open items

@@ -241,17 +241,29 @@ The block works only with a sender that keeps these rules.
    clears the bit. A source whose unreleased stores were all lost opens no gap,
    so the sender also sends the oldest unreleased store again when the source
    has had no release for 2,000 cycles.
-4. A link has at most two configuration requests outstanding, from the
-   request to its response.
+4. A link has at most two configuration requests outstanding. A request is
+   outstanding from the request until its response, or until the sender
+   gives it up. The sender may give a request up once the response time of
+   the section Configuration registers has passed without its response
+   (32 core cycles with ``config_rsp_ready`` high, from the last lane word
+   of the pad after the request), adding its own delays to the lanes and
+   back from the response port. A request given up was never carried out
+   and may be sent again. The sender uses a tag again on a link only once
+   no response with that tag can still reach it, and ignores a response
+   whose tag matches no outstanding request.
 5. After a core reset the block sends a release message with count 0 for
    each source, sources 0 to 15 in order. When the sender sees the first of
    them, it forgets all unreleased stores and starts every source at sequence
    number 0. On each link it then sends one restart packet followed by a read
    of ``LINK_STATUS``, and sends no stores there. If the read shows the link's
-   restart bit clear, it sends the next restart and read, and so on. Stores
-   follow once a read shows the bit set. A restart is never sent while an
-   earlier restart's read is outstanding, so no restart can be in flight
-   across a core reset.
+   restart bit clear, or the sender gives the read up under rule 4, it sends
+   the next restart and read, and so on. Stores follow once a read shows the
+   bit set. A restart is never sent while an earlier restart's read is
+   outstanding. The read follows its restart on the link, so once the read
+   is answered or given up the restart has been taken or dropped, and no
+   store is ever sent behind a restart that may still be in flight. The
+   first handshakes after a core reset usually reach the links while they
+   search for their markers, and end in a time-out.
 6. Packets start at even positions only, as given above.
 7. Release messages and configuration responses reach the sender in the
    order the block sent them, so the fabric carries both ports back on one
@@ -331,10 +343,18 @@ this is the edge after which ``config_rsp_valid`` first shows the response.
 A request waits while the queue holds two responses, including the cycle in
 which one of them leaves.
 
-The register block takes requests from its first cycle out of reset, but a
-link delivers none until it has found its marker again, so after a core
-reset the first request is served some hundreds of cycles later (up to one
-marker period of 256 flits after the lanes deliver words).
+A request that a link decodes is answered within 32 core cycles, not
+counting cycles in which ``config_rsp_ready`` is low. The time runs from the
+rising ``rx_clk`` edge that captures the last lane word of the pad after the
+request to the edge at which its response is transferred. A request that has
+no response by then was lost on its link, was never carried out, and will
+get no response later. A link loses a request that arrives while it searches
+for its marker, one with a bad CRC, one in a flit that an alignment loss
+drops, and one that finds its configuration queue full. After a core reset
+each link searches again, for up to one marker period of 256 flits (about
+435 core cycles) after the lanes deliver words, so requests that reach it
+in that time are dropped, not held. The sender's time-out (sender rule 4)
+recovers every such loss.
 
 ========= ================ ====== ===============================================================
 address   register         access content
@@ -375,6 +395,8 @@ a commit read and a write meet at a bank       the read goes first; a write refu
 two links carry the same slot                  the first written fills it; the second finds it full and is dropped
 a store into a full slot                       dropped and counted in ``SLOT_DROPS``
 configuration requests from four links         served one per cycle, round-robin between links; order free
+configuration request lost on a link           no response, and not carried out. The sender gives it up after the response
+                                               time (sender rule 4) and may send it again
 gap timer reaches its limit as a clear lands   the bit stays set
 limit written as the old limit sets the bit    the bit is set and the timer restarts at that edge, and the new
                                                limit times the next set

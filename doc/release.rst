@@ -29,6 +29,15 @@ What changed
   config and gap runs (the verification page).
 - The project's reports and the hand-off take the top's folder from
   ``TOP_RESULTS``, and ``make signoff`` runs them on the ECO.
+- Sender rules 4 and 5 gain a time-out for configuration requests. A
+  request lost on its link gets no response, and under the earlier rules
+  the restart handshake waited for it for ever, at every core reset. The
+  block now states a response time of 32 core cycles from the last lane
+  word of the pad after a request, counting only cycles with
+  ``config_rsp_ready`` high, and the sender gives a request up after it and
+  sends the next restart and read. Responses are told apart by tag. The
+  hardware is unchanged, so the rules hold for release 1.1 as well, and
+  ``make check-handshake`` runs on both releases' RTL.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
@@ -80,7 +89,8 @@ What was not run
   release bars on its databases.
 - The bench on the ECO's netlists outside the sign-off command's own
   gate-level runs.
-- The protocol models, which the change does not touch.
+- The protocol models are run by ``make model`` outside CI and outside
+  ``make signoff``. They passed on the commit that added the time-out.
 
 How each release is rebuilt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

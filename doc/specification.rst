@@ -323,8 +323,10 @@ stores sent before the sender learned of the reset may still be on the way.
 The restart-seen bit of each link is readable in ``LINK_STATUS``. The sender
 sends a restart packet, reads ``LINK_STATUS`` over that link, and repeats both
 until it reads the bit, since a restart that arrives before the link has
-realigned is lost. The protocol models below fixed two more details of this
-exchange.
+realigned is lost. The read is lost in the same way, and then gets no
+response at all, so the sender gives it up after the response time given
+under Configuration below and repeats both. The protocol models below fixed
+the remaining details of this exchange.
 
 Gap timer
 ---------
@@ -352,6 +354,37 @@ the top serves the four links in round-robin order, one request a cycle, and
 answers on the response port with the link and tag. A stalled response
 therefore never blocks stores on the same link. The registers are listed in
 the Cuphea-WCOB interface page, section Configuration registers.
+
+A request can be lost on its link (while the link searches for its marker,
+to a CRC error, or in a flit that an alignment loss drops) and then gets no
+response. The sender learns of the loss only by waiting, so the block
+states a response time: a decoded request is answered within 32 core
+cycles of the last lane word of the pad after it, not counting cycles in
+which ``config_rsp_ready`` is low. The time runs from the pad because the
+decoder takes a one-flit packet only once the flit after it has arrived. With
+``config_rsp_ready`` high the stages add up as below.
+
+============================================== =========================================
+stage                                          worst, core cycles
+============================================== =========================================
+lane words to the deskewed flit register       12 (the latency limit, 2 ``rx_clk`` and 8
+                                               core cycles)
+decoder, from the pad to a committed entry     3
+configuration queue to the capture register    3, while the capture register still holds
+                                               the link's previous request
+capture register to the request register       4, behind one request of each other link
+request register to the response queue         1
+response queue to the transfer                 1
+total                                          24
+============================================== =========================================
+
+The stated 32 cycles leave 8 cycles of margin. In a cycle in which
+``config_rsp_ready`` is low, no response leaves, so the count stops. Stages
+ahead of the response queue go on in such cycles, and the queue drains one
+response in every cycle in which it is high. The handshake check
+(``make check-handshake``) sends two requests per link on all four links
+with ready high, at random and high one cycle in ten, and the worst response
+took 16 counted cycles.
 
 Resets, scan and clock gating
 -----------------------------
@@ -610,17 +643,25 @@ Protocol models
 
 Two Murphi models were checked before the slot and commit logic was relied
 on. ``make model`` builds and runs them (it needs the ``rumur`` package) and
-also runs one broken variant of each, which must fail. Each run uses four
-threads.
+also runs the broken variants below, each of which must fail with the
+message given. Each run uses four threads. The figures are those of the
+run made with the configuration time-out of sender rule 4 added.
 
 ================================= ============ ============ ======== ==========================
 model                             states       rules fired  time     result
 ================================= ============ ============ ======== ==========================
-store protocol                    1,859,960    7,228,496    27 s     no error, liveness proved
-commit pipeline                   2,549,376    28,899,328   124 s    no error, no deadlock
-store protocol, restart not       79           131          < 1 s    current store dropped
+store protocol                    3,005,892    12,401,464   54 s     no error, both liveness
+                                                                     properties proved
+commit pipeline                   2,549,376    28,899,328   109 s    no error, no deadlock
+store protocol, restart not       56           98           < 1 s    current store dropped
 repeated                                                             before restart
-commit pipeline, no order rule    1,171        4,233        < 1 s    home port out of
+store protocol, reads never       477,828      1,860,574    9 s      every link can reach
+given up                                                             running
+store protocol, tag used again    11,288       30,104       < 1 s    late response taken for
+while a response can arrive                                          the current read
+store protocol, no bound on a     1,688,383    6,439,114    7 s      head never passes the
+copy's stay (window 3)                                               sender
+commit pipeline, no order rule    1,111        4,429        < 1 s    home port out of
                                                                      sequence order
 ================================= ============ ============ ======== ==========================
 
@@ -628,43 +669,65 @@ Store protocol model
 ~~~~~~~~~~~~~~~~~~~~
 
 The store protocol model has a sender, two links and the block, with one
-source, a window of 4 slots and sequence numbers modulo 8 (with the wrap
+source, a window of 2 slots and sequence numbers modulo 4 (with the wrap
 bit). Each link is in order, the two links reorder against each other, and
-one packet in a run may be lost (a CRC error or a lane reset). The block
-takes one core reset. Release messages and configuration responses return on
-one path. A state that receives a message it does not expect is an error.
+each link may lose up to two packets of any kind in a run: stores, restarts
+and ``LINK_STATUS`` reads, as a CRC error, a lane reset or the marker search
+loses them. The block takes one core reset. Release messages and
+configuration responses return on one path. Each read carries a tag with
+two values, and the response returns it. The sender may give a read up once
+neither the read nor the restart ahead of it is still on the link, which is
+what the block's response time guarantees when the time-out expires, while
+the response may still be on its way back. A state that receives a message
+it does not expect is an error.
+
 The model checks that no stale or misplaced store is committed, that a store
 sent after the sender saw the restart bit is never dropped for lack of one,
-that the head never passes what the sender has sent, and that from every
-state all stores can still be released.
+that the head never passes what the sender has sent, that no late response
+is taken as the answer to the read the sender waits for, and two liveness
+properties: from every state all stores can still be released, and every
+link can still reach its running state. Rumur checks a liveness property as
+a state in which it holds being reachable from every reachable state, so a
+link that waits for ever on a lost read fails it even where the other link
+carries the stores.
 
 Each protocol choice below was turned off once, and the model then failed as
 listed. The decisions are binding on the sender and are part of the design.
+Every row was run on the model as it stands. The row of the bounded stay
+takes a window of 3 and one loss per link, because with a window of 2 no gap
+opens while a release is on its way, so no copy can fall a window behind.
 
 =================================== ========================================== =========================================
 choice turned off                   counterexample                             decision
 =================================== ========================================== =========================================
+reads given up after the response   after the core reset the restart on one    the sender gives a request up once the
+time                                link is taken and its read lost, and the   response time has passed without its
+                                    link waits for ever (477,828 states)       response, and sends the next restart
+tag not used again while a          a read given up is answered late, the      a tag is used again only once no
+response can arrive                 next read takes its tag, and the late      response with it can reach the sender,
+                                    answer is taken for it (11,288 states)     and a response that matches no
+                                                                               outstanding request is ignored
 restart repeated until the bit is   the only restart is lost, and the link     the sender repeats restart and a
-read                                drops the first current store (79 states)  ``LINK_STATUS`` read until it sees the bit
+read                                drops the first current store (56 states)  ``LINK_STATUS`` read until it sees the bit
 one restart per ``LINK_STATUS``     a restart sent before a core reset is      the sender sends the next restart only
-read                                still on the link, sets the bit after      after a read has shown the bit clear,
-                                    the reset, and stores sent before the      never while a read is outstanding
-                                    sender saw the reset are committed
-                                    (19,956 states)
+read                                still on the link, sets the bit after      after a read has shown the bit clear or
+                                    the reset, and stores sent before the      has been given up, never while a read is
+                                    sender saw the reset are committed         outstanding
+                                    (36,664 states)
 release messages and responses      a response with the bit set by such a      release messages and configuration
 return in order                     restart overtakes the count-0 messages,    responses must reach the sender in the
                                     and the sender's old stores are committed  order the block sent them
-                                    (4,027 states)
+                                    (2,857 states)
 idle resend                         a quiet source loses its last store and    the sender resends its oldest
                                     no later store opens a gap (deadlock,      unreleased store when a source has had
-                                    19,463 states)                             no release for longer than a store can
+                                    82,389 states)                             no release for longer than a store can
                                                                                stay on a link
 bounded stay of a copy on a link    a resent copy waits on one link while      a copy must reach its slot, or be lost,
                                     the head moves more than a window past     before its source commits 64 newer
                                     it, and it is taken as a new store         stores (see below)
-                                    (598,944 states)
-responses to stale reads ignored    no error with the ordered return path      kept in the sender as a safeguard
-                                    (2,773,656 states, 61 s)
+                                    (1,688,383 states with a window of 3)
+responses to stale reads ignored    no error, since the tags alone tell such   kept in the sender as a safeguard
+                                    responses apart (3,005,892 states, 54 s)
 =================================== ========================================== =========================================
 
 The bound on a copy's stay holds in the block by arithmetic. A store waits
@@ -679,11 +742,17 @@ links. The bench measures the longest stay of a store so that this stays
 true.
 
 The store protocol model leaves out the flit level (markers, CRC, pads),
-runs longer than one store, the configuration queue limit, the gap timer
-(the bit may set only when no copy of the head store is on a link, because
-1,024 cycles outlast any stay), more than one source (sources share only the
-return path in this model) and more than one loss or reset per run. The gap
-bit is read and cleared by the sender in one step.
+runs longer than one store, windows above 2 (3 in the variant above; the
+model with a window of 3 and two losses per link took 271 s, close to the
+five-minute limit), the configuration queue limit, the gap timer (the bit
+may set only when no copy of the head store is on a link, because 1,024
+cycles outlast any stay), more than one source (sources share only the
+return path in this model), more than two losses per link and more than one
+reset per run. Of the configuration requests it models only the
+``LINK_STATUS`` reads of the handshake, and it takes the response time as
+given: the time-out fires only once the read has left the link, which the
+handshake check measures on the RTL. The gap bit is read and cleared by the
+sender in one step.
 
 Commit pipeline model
 ~~~~~~~~~~~~~~~~~~~~~
@@ -742,6 +811,14 @@ makes the traffic that leads to each case and judges what leaves the block.
 =============================================== ===================== ==================================================
 case                                            bench run             what the run checks
 =============================================== ===================== ==================================================
+restart taken and its read lost, the link       handshake check,      the first read on link 1 after its restart has a
+waits for ever without the time-out             ``read_crc``          bad CRC. The sender gives it up after the response
+                                                                      time, the next read shows the bit and stores
+                                                                      flow. Without the time-out the run fails
+late response after a read is given up          handshake check,      responses whose tag matches no outstanding request
+                                                ``bound``             are counted and ignored. None came in a passing
+                                                                      run. The run with a bound one cycle short gives
+                                                                      requests up early and sees late responses
 lane reset that drops the first restart after   ``test=core_reset``   the lanes of link 3 are reset with the core and
 a core reset                                                          come back after the first restart was sent. The
                                                                       handshake completes after two or more restarts

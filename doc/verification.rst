@@ -13,7 +13,9 @@ error.
 A second bench, ``wcob_latency_tb``, places one ``wcob_link`` alone and
 measures the lane-to-core latency. ``wcob_link_tb`` checks one ``wcob_link``
 at its own ports, and ``wcob_slot_reuse_tb`` drives the top's store path from
-inside to reach a cycle that no port can choose.
+inside to reach a cycle that no port can choose. ``wcob_handshake_tb`` runs
+the restart handshake with a sender that keeps nothing but the stated rules,
+and times every configuration response.
 
 Testbench structure
 -------------------
@@ -42,6 +44,21 @@ In the restart handshake the sender sends one restart and then a
 read is answered with the bit clear or given up after 150 cycles, and sends
 nothing else on the link meanwhile. Before the model cases were added it kept
 sending restarts while its read was outstanding, which rule 5 forbids.
+
+The 150 cycles count from the cycle in which the sender chose the packet,
+and every handshake of the twelve runs has ``config_rsp_ready`` high, so
+they cover the response time of sender rule 4 (32 cycles) with room for
+the lanes. Requests sent in a run's lossy stretch are given up after 1,500
+cycles, and older requests once a younger one on the link is answered, at
+77 counted cycles or more. Two places do not keep rule 4. The config run
+breaks it on purpose with its six-request sweep and its injected requests.
+At the second reset of the core_reset run the sender drops every request
+sent before the reset as soon as it sees the count-0 messages, which gave
+up four ``SCRATCH`` reads after 26 cycles with ``config_rsp_ready`` high,
+below the 32 that the rule asks for. The reset had cleared them, so nothing
+follows from it in that run, but a sender that keeps the rules waits the
+full response time. These figures come from an instrumented scratch copy of
+the sender.
 
 The transmitter asks the sender for a packet at every even position but 0.
 The sender answers, in this order, with a packet that the run injects, with
@@ -353,6 +370,56 @@ CI runs, also runs it on a copy of the RTL whose bank arbiter lets writes
 ignore the commit read (``tests/cases/slot_reuse_write_in_read.patch``). That
 copy writes banks in their read cycles from the first trial on and fails.
 
+Handshake check
+---------------
+
+``wcob_handshake_tb`` places ``wcob`` with sixteen lanes at 1.6 ns, each with
+its own phase, and powers up as the integration notes say: lane resets
+released with the lanes sending words, then ``core_rst_n``. Its sender keeps
+sender rules 4 and 5 as the interface states them and nothing more. It gives
+a request up once 32 cycles with ``config_rsp_ready`` high have passed since
+the last lane word of the pad after it, which it knows exactly because it
+drives the lanes. Tags count up per link, and a response with a tag that
+matches no outstanding request is counted as late and ignored. A monitor
+beside the sender times every response, whether or not the sender gave its
+request up.
+
+========= ======================================================================================
+run       what it checks
+========= ======================================================================================
+power_up  the first restart and read on each link go out at the first count-0 message and are
+          lost to the marker search, with the marker 1 to 3 flits before the pin rises, 8 to
+          200 flits before, and at random. Every link must show its restart bit within 870
+          cycles (two marker periods) of the first count-0 message, and then 96 stores on four
+          links must be released and leave on the home ports
+read_crc  the first ``LINK_STATUS`` read that reaches an aligned link has a bad CRC, on link 0
+          after the search, on link 1 with its restart taken, and on link 2 with the restart
+          lost and a marker between restart and read. ``CRC_ERRORS`` must read 1, 1, 1 and 0,
+          and the stores must flow as in power_up
+bound     two requests outstanding on every link, in the second half of each part all eight
+          in the same flit positions, with ``config_rsp_ready`` always high, random at 50%
+          and high one cycle in ten, and lanes pausing before 15% of the flits, also between a
+          request and its pad. Every response must meet the 32-cycle bound
+========= ======================================================================================
+
+``scripts/handshake_check.sh`` runs the three, then the bound run again with
+a bound one cycle below the worst response it measured, which must fail.
+``make check-handshake``, which CI runs, runs it on release 1.1's RTL and on
+the patched RTL of release 1.2, and once more with
+``tests/cases/handshake_no_timeout.patch``. That patch turns the sender's
+time-out off, which is the sender of the rules before the time-out, and
+power_up and read_crc must then fail with a link that never showed its
+restart bit. They do: all four links hang with their first read
+outstanding. The whole target takes about 25 seconds.
+
+On the commit that added the check, both RTLs gave the same figures. The
+restart bit showed 141 to 470 cycles after the first count-0 message in
+power_up and within 510 cycles in read_crc. The bound run timed 2,451
+responses, and the worst took 16 counted cycles with ready high (16 cycles
+in all), 12 at random and 10 at one in ten. No late response came in any
+passing run. With a bound of 15 the monitor failed on a response of 16
+cycles, as it must.
+
 Partition bench
 ---------------
 
@@ -445,6 +512,9 @@ Not checked
   core cycle, and either way the count of answered and dropped requests adds
   up. The config run covers a request that reaches a queue of one entry in the
   cycle that entry leaves.
+- The response time with lane words at the latency limit. The benches'
+  lanes run at a fixed 1.6 ns, so the lane stages take about 6 core cycles
+  of the 12 that the response time allows them.
 - Two sources writing one sector. The monitor tells sources apart by address,
   so sources never share one.
 - The exact number of lane words lost to an overflow. The bench does not know

@@ -15,6 +15,15 @@ routed top (`doc/eco.rst`), and is not released yet: its whole sign-off run
 from a clean checkout is still to run. Release 1.1 is the signed-off
 release.
 
+The sender rules now give configuration requests a time-out. A request
+lost on its link (to the marker search after a reset, or to a CRC error)
+gets no response, and under the earlier rules the restart handshake waited
+for it for ever at every core reset. The block states a response time of
+32 core cycles from the last lane word of the pad after a request, counting
+only cycles with `config_rsp_ready` high, and the sender gives a request up
+after it (`doc/interface.rst`, Sender rules 4 and 5). The hardware is
+unchanged, so this holds for releases 1.1 and 1.2 alike.
+
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
 The picture is release 1.1's routed top, which the ECO of release 1.2
@@ -135,6 +144,8 @@ met.
 | closed | open |
 |---|---|
 | release 1.2: change reviewed and specified, RTL and bench patches, mutants and coverage on the patch, ECO with 569 cells added and equivalence proved, targets met but one | release 1.2: the whole run from a clean checkout and the release bars; target "no start cell removed" missed by the 114 dead cells that the ECO's sweep removes |
+| configuration time-out: sender rules 4 and 5, the stated response time, the handshake check on both releases' RTL (worst response 16 of 32 counted cycles, restart bit 141 to 470 cycles after the first count-0 message, commit 874c80c), and the store protocol model with two losses of any packet per link | the locked top-level bench's sender gives up four requests at the second core reset of its core_reset run after 26 counted cycles, below the 32 that rule 4 now asks for (`doc/verification.rst`) |
+| documents: request spacing per link, lane reset timing and width, the shared output buffer, the stated basis of the link queue depth | the link queue depth of 6 was chosen toward the partition's cell estimate, and depth 4 measures the same throughput: about 2,000 cells per partition that the throughput does not need (`doc/specification.rst`, Link partition) |
 | specification, interface, review record, protocol models | release 1.1 target missed: top cells 67,126 against 60,500 (best trial 65,843), from long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
 | RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | release 1.1 target missed: top power 28.83 mW against release 1.0's 28.29 mW (best trial 28.37 mW), from registers sized up by setup repair and longer clock leaves |
 | release 1.0: both levels SIGNOFF PASS in one whole run and at the release bars | the top holds 1,249 hold cells (667 in release 1.0), 1,082 of them from the route stage |
@@ -153,8 +164,8 @@ levels, takes the partition through global placement (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), proves the placed netlist equal to the RTL,
 runs the sign-off command's early checks on both levels, and runs the
-project's own floorplan, constraint, scan, reset, slot reuse and latency
-checks and the decoder proof. It also runs the ECO configuration's lock,
+project's own floorplan, constraint, scan, reset, slot reuse, handshake
+and latency checks and the decoder proof. It also runs the ECO configuration's lock,
 design and bench checks on the patched copy of the RTL and testbench.
 The run of commit 96213bf took 17 minutes from a clean clone, beside a
 sign-off run. Other targets:
@@ -162,7 +173,7 @@ sign-off run. Other targets:
 | target | what it does |
 |---|---|
 | `make link`, `make top` | synthesis, floorplan and placement of a level, with its checks |
-| `make model` | the two Murphi protocol models (needs `apt-get install rumur`), outside CI |
+| `make model` | the two Murphi protocol models and their five broken variants (needs `apt-get install rumur`, about 3.5 minutes), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command on the partition, release 1.1's top and the ECO, the project's reports and checks on the ECO, and `make handoff`; 3 hours 18 minutes for commit d9dc54a, before the ECO's stages and its own sign-off (about 2 h 40 min) were added |
 | `make eco-src`, `make synth-eco`, `make patch-eco`, `make layout-eco`, `make gds-eco` | the release 1.2 ECO stage by stage: the patched copy, its synthesis, the patch, the two layout rounds and finish, the GDS |
