@@ -224,7 +224,10 @@ every cycle in which one is present, and a full queue drops.
 A lane word that arrives while its elastic buffer is full is lost. The lane
 side sees the buffer as full from the read pointer it has synchronized, and
 the loss is counted (``status_overflow``) only while the link is aligned. At
-line rate with skew inside the limit the buffer never fills.
+line rate with skew inside the limit the buffer fills only while the link
+searches and a store data word equal to the lane's marker waits at the head
+for the eight-cycle limit. A marker lost then makes the link search for one
+more marker period.
 
 Sender rules
 ------------
