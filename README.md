@@ -15,14 +15,9 @@ routed top (`doc/eco.rst`), and is not released yet: its whole sign-off run
 from a clean checkout is still to run. Release 1.1 is the signed-off
 release.
 
-The sender rules now give configuration requests a time-out. A request
-lost on its link (to the marker search after a reset, or to a CRC error)
-gets no response, and under the earlier rules the restart handshake waited
-for it for ever at every core reset. The block states a response time of
-32 core cycles from the last lane word of the pad after a request, counting
-only cycles with `config_rsp_ready` high, and the sender gives a request up
-after it (`doc/interface.rst`, Sender rules 4 and 5). The hardware is
-unchanged, so this holds for releases 1.1 and 1.2 alike.
+A configuration request has a stated response time, and the sender gives
+up a request that gets no response within it (`doc/interface.rst`, Sender
+rules). The rules are the same for releases 1.1 and 1.2.
 
 ![Routed top wcob, 556.4 x 140.1 um: four partitions along the north edge, eight SRAMs along the south edge](runs/wcob/layout.png)
 
