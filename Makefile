@@ -135,14 +135,21 @@ check-slot-reuse:
 	scripts/slot_reuse_check.sh tests/cases/slot_reuse_write_in_read.patch 2>&1 | grep -q 'is written in a cycle in which it is read'
 
 # The sender's time-out recovers a restart handshake lost to the marker
-# search or to a CRC error, and every response meets the bound, on both
-# releases' RTL. A sender without the time-out hangs in the handshake.
+# search or to a CRC error, with config_rsp_ready always high and with a
+# fabric that raises it only while a response is offered, and every response
+# meets the bound, on both releases' RTL. A sender without the time-out hangs
+# in the handshake, and so does one whose count leaves out every cycle with
+# config_rsp_ready low once the fabric waits for a response.
 check-handshake: $(ECO_SRC)/patched
 	scripts/handshake_check.sh
 	scripts/handshake_check.sh -r $(ECO_SRC)/rtl
 	scripts/handshake_check.sh tests/cases/handshake_no_timeout.patch > build/checks/handshake/no_timeout.log 2>&1 || true
 	grep -q '^handshake: power_up failed: link [0-3] never showed its restart bit' build/checks/handshake/no_timeout.log
 	grep -q '^handshake: read_crc failed: link [0-3] never showed its restart bit' build/checks/handshake/no_timeout.log
+	scripts/handshake_check.sh tests/cases/handshake_ready_count.patch > build/checks/handshake/ready_count.log 2>&1 || true
+	grep -q '^handshake: power_up passed: ' build/checks/handshake/ready_count.log
+	grep -q '^handshake: power_up_valid failed: link [0-3] never showed its restart bit' build/checks/handshake/ready_count.log
+	grep -q '^handshake: read_crc_valid failed: link [0-3] never showed its restart bit' build/checks/handshake/ready_count.log
 
 # The decoder with its header CRC result reloaded in every cycle equals the
 # decoder as written, and a decoder that never loads it does not

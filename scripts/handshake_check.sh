@@ -51,7 +51,7 @@ run() {
     local test=$2
     shift 2
     local status=0
-    "$simulate" "$list" wcob_handshake_tb "+test=$test" "$@" > "$log" 2>&1 || status=$?
+    "$simulate" "$list" wcob_handshake_tb "+test=$test" "$@" < /dev/null > "$log" 2>&1 || status=$?
     [ "$status" -eq 0 ] && grep -q "^handshake: PASS $test\$" "$log"
 }
 
@@ -63,26 +63,34 @@ late_responses() {
     sed -n 's/^handshake: late responses: \([0-9]*\)$/\1/p' "$1" | tail -n 1
 }
 
+# NAME TEST [PLUSARG]: the handshake runs with config_rsp_ready always high
+# and with a fabric that raises it only while a response is offered
 failures=0
-for test in power_up read_crc bound; do
-    log=$work/$test.log
-    if run "$test" "$test"; then
+while read -r run_name test plusarg; do
+    log=$work/$run_name.log
+    if run "$run_name" "$test" $plusarg; then
         summary=$(sed -n "s/^handshake: summary $test: //p" "$log")
         if [ -z "$summary" ]; then
-            echo "handshake: $test passed without its summary line (log $log)"
+            echo "handshake: $run_name passed without its summary line (log $log)"
             failures=$((failures + 1))
         else
-            echo "handshake: $test passed: $summary, late responses $(late_responses "$log")"
+            echo "handshake: $run_name passed: $summary, late responses $(late_responses "$log")"
         fi
     else
         error=$(first_error "$log")
-        echo "handshake: $test failed: ${error:-no error line, see the log} (log $log)"
+        echo "handshake: $run_name failed: ${error:-no error line, see the log} (log $log)"
         failures=$((failures + 1))
     fi
-done
+done <<RUNS
+power_up power_up +ready=high
+read_crc read_crc +ready=high
+power_up_valid power_up +ready=valid
+read_crc_valid read_crc +ready=valid
+bound bound
+RUNS
 
 # The monitor must reject a bound one cycle below the worst response seen.
-worst=$(sed -n 's/^handshake: worst_ready_cycles \([0-9][0-9]*\)$/\1/p' "$work/bound.log")
+worst=$(sed -n 's/^handshake: worst_counted_cycles \([0-9][0-9]*\)$/\1/p' "$work/bound.log")
 if [ -z "$worst" ] || [ "$worst" -lt 2 ]; then
     echo "handshake: bound_tight cannot run, the bound run gave no worst response (log $work/bound.log)"
     failures=$((failures + 1))
@@ -101,7 +109,7 @@ else
 fi
 
 if [ "$failures" -ne 0 ]; then
-    echo "handshake: $name: $failures of 4 runs wrong" >&2
+    echo "handshake: $name: $failures of 6 runs wrong" >&2
     exit 1
 fi
-echo "handshake: $name: 4 runs as expected"
+echo "handshake: $name: 6 runs as expected"

@@ -15,7 +15,7 @@ package wcob_handshake_pkg;
     logic [31:0] wdata;
     logic        probe;
     int          flit;
-    int          ready_cycles;
+    int          counted;
     int          cycles;
   } request_t;
 
@@ -129,7 +129,7 @@ package wcob_handshake_pkg;
       request.tag = 8'(next_tag[link]);
       next_tag[link] = (next_tag[link] + 1) % 256;
       request.flit = transmitters[link].flit_count;
-      request.ready_cycles = 0;
+      request.counted = 0;
       request.cycles = 0;
       outstanding[link].push_back(request);
       sent[link].push_back(request);
@@ -193,16 +193,18 @@ package wcob_handshake_pkg;
       end
     endfunction
 
-    // Ready-high cycles at the block since the pad's last lane word, before
-    // this edge's transfer. The sender drives the lanes itself, so it knows that
-    // capture edge and adds no delay of its own.
-    function void count(bit ready, real now);
+    // Counted cycles at the block since the pad's last lane word, before this
+    // edge's transfer: every cycle but those in which the block offered a
+    // response and the fabric held it back. The sender drives the lanes and
+    // the fabric itself, so it knows that capture edge and the held cycles
+    // and adds no delay of its own.
+    function void count(bit held, real now);
       for (int l = 0; l < 4; l++)
         for (int k = 0; k < outstanding[l].size(); k++)
           if (captures.captured(l, outstanding[l][k].flit + 1, now)) begin
             outstanding[l][k].cycles++;
-            if (ready)
-              outstanding[l][k].ready_cycles++;
+            if (!held)
+              outstanding[l][k].counted++;
           end
     endfunction
 
@@ -236,13 +238,13 @@ package wcob_handshake_pkg;
       end
     endfunction
 
-    // rule 4: given up once B ready-high cycles have passed without the response
+    // rule 4: given up once B counted cycles have passed without the response
     function void expire();
       if (!time_out)
         return;
       for (int l = 0; l < 4; l++)
         for (int k = outstanding[l].size() - 1; k >= 0; k--)
-          if (outstanding[l][k].ready_cycles >= bound) begin
+          if (outstanding[l][k].counted >= bound) begin
             if (outstanding[l][k].probe) begin
               read_outstanding[l] = 0;
               reads_given_up[l]++;
@@ -319,6 +321,7 @@ module wcob_handshake_tb;
   localparam int STORES_PER_SOURCE = 12;
 
   string test_name;
+  string ready_name;
   int bound;
   bit time_out = 1;
 
@@ -480,14 +483,20 @@ module wcob_handshake_tb;
     end
   end
 
-  // config_rsp_ready: 0 always high, 1 random at 50 %, 2 high in one cycle of ten
+  // config_rsp_ready: 0 always high, 1 random at 50 %, 2 high in one cycle of
+  // ten, 3 high only in cycles in which config_rsp_valid is high, 4 high only
+  // in such cycles and there at random at 50 %. Valid changes at the rising
+  // edge, so in modes 3 and 4 ready waits for it within the cycle.
+  localparam int READY_MODES = 5;
   int ready_mode = 0;
 
   always @(negedge core_clk) begin
     case (ready_mode)
       0: config_rsp_ready <= 1'b1;
       1: config_rsp_ready <= ($urandom % 2) == 1;
-      default: config_rsp_ready <= ($urandom % 10) == 0;
+      2: config_rsp_ready <= ($urandom % 10) == 0;
+      3: config_rsp_ready <= config_rsp_valid;
+      default: config_rsp_ready <= config_rsp_valid && ($urandom % 2) == 1;
     endcase
   end
 
@@ -495,18 +504,30 @@ module wcob_handshake_tb;
   // from the capture of its pad's last lane word, whether or not the sender gives
   // it up, and a later request with the same tag replaces it.
   request_t open [4][$];
-  int responses [3];
-  int worst_ready [3];
-  int worst_total [3];
+  int responses [READY_MODES];
+  int worst_counted [READY_MODES];
+  int worst_total [READY_MODES];
   int late_total = 0;
   logic [31:0] scratch = 32'd0;
   int crc_cleared [4] = '{0, 0, 0, 0};
+
+  function automatic string mode_text(int mode);
+    case (mode)
+      0: return "always high";
+      1: return "high at random in half the cycles";
+      2: return "high at random in one cycle of ten";
+      3: return "high only in cycles with config_rsp_valid high";
+      default: return "high only in cycles with config_rsp_valid high, there at random in half";
+    endcase
+  endfunction
 
   function automatic string mode_name(int mode);
     case (mode)
       0: return "high";
       1: return "random";
-      default: return "low";
+      2: return "low";
+      3: return "valid";
+      default: return "valid_random";
     endcase
   endfunction
 
@@ -522,13 +543,13 @@ module wcob_handshake_tb;
       end
   endfunction
 
-  function automatic void count_cycles(bit ready, real now);
+  function automatic void count_cycles(bit held, real now);
     for (int l = 0; l < 4; l++)
       for (int k = 0; k < open[l].size(); k++)
         if (captures.captured(l, open[l][k].flit + 1, now)) begin
           open[l][k].cycles++;
-          if (ready)
-            open[l][k].ready_cycles++;
+          if (!held)
+            open[l][k].counted++;
         end
   endfunction
 
@@ -574,13 +595,13 @@ module wcob_handshake_tb;
     open[link].delete(position);
 
     responses[ready_mode]++;
-    if (request.ready_cycles > worst_ready[ready_mode])
-      worst_ready[ready_mode] = request.ready_cycles;
+    if (request.counted > worst_counted[ready_mode])
+      worst_counted[ready_mode] = request.counted;
     if (request.cycles > worst_total[ready_mode])
       worst_total[ready_mode] = request.cycles;
-    if (request.ready_cycles > bound)
-      fail($sformatf("response to link %0d tag %0d (%s 0x%02h) came after %0d ready cycles (%0d in all), above the bound of %0d",
-                     link, tag, request.write ? "write" : "read", request.address, request.ready_cycles,
+    if (request.counted > bound)
+      fail($sformatf("response to link %0d tag %0d (%s 0x%02h) came after %0d counted cycles (%0d in all), above the bound of %0d",
+                     link, tag, request.write ? "write" : "read", request.address, request.counted,
                      request.cycles, bound));
 
     // Responses leave in the order the requests were carried out, so the
@@ -636,14 +657,18 @@ module wcob_handshake_tb;
     if (running) begin
       real now;
       bit ready;
+      bit held;
       cycle++;
       now = $realtime;
       ready = config_rsp_ready;
       sender.cycle = cycle;
 
+      // A cycle in which the block offers a response and the fabric holds it
+      // back is left out of the response time.
+      held = config_rsp_valid && !ready;
       take_new_requests();
-      count_cycles(ready, now);
-      sender.count(ready, now);
+      count_cycles(held, now);
+      sender.count(held, now);
 
       if (config_rsp_valid && ready) begin
         check_response(config_rsp_link, config_rsp_tag, config_rsp_data);
@@ -883,8 +908,9 @@ module wcob_handshake_tb;
       end
       send_stores(name);
     end
-    $display("handshake: summary power_up: 3 cases, restart bit seen %0d to %0d cycles after the first count-0 message (limit %0d), %0d stores per case released and left, worst response %0d ready cycles (bound %0d)",
-             quickest, slowest, HANDSHAKE_LIMIT, 8 * STORES_PER_SOURCE, worst_ready[0], bound);
+    $display("handshake: summary power_up: 3 cases, config_rsp_ready %s, restart bit seen %0d to %0d cycles after the first count-0 message (limit %0d), %0d stores per case released and left, worst response %0d counted cycles (bound %0d)",
+             mode_text(ready_mode), quickest, slowest, HANDSHAKE_LIMIT, 8 * STORES_PER_SOURCE,
+             worst_counted[ready_mode], bound);
   endtask
 
   // Link 0 loses its handshake to the search and then the first read on the
@@ -928,9 +954,10 @@ module wcob_handshake_tb;
       if (value != 32'(line.damaged[l]))
         fail($sformatf("CRC_ERRORS of link %0d reads %0d, expected %0d", l, value, line.damaged[l]));
     end
-    $display("handshake: summary read_crc: reads lost to their CRC on links 0 to 2 (CRC_ERRORS %0d %0d %0d %0d), restart bit seen within %0d cycles of the first count-0 message (limit %0d), %0d stores released and left, worst response %0d ready cycles (bound %0d)",
+    $display("handshake: summary read_crc: config_rsp_ready %s, reads lost to their CRC on links 0 to 2 (CRC_ERRORS %0d %0d %0d %0d), restart bit seen within %0d cycles of the first count-0 message (limit %0d), %0d stores released and left, worst response %0d counted cycles (bound %0d)",
+             mode_text(ready_mode),
              line.damaged[0], line.damaged[1], line.damaged[2], line.damaged[3], slowest, HANDSHAKE_LIMIT,
-             8 * STORES_PER_SOURCE, worst_ready[0], bound);
+             8 * STORES_PER_SOURCE, worst_counted[ready_mode], bound);
   endtask
 
   function automatic void submit_random(int link);
@@ -956,21 +983,23 @@ module wcob_handshake_tb;
   // second half of each mode every link sends its two in the same flit
   // positions, so that all eight meet at the register block.
   task automatic run_bound();
-    int lengths [3];
+    int lengths [READY_MODES];
     int start;
-    lengths = '{3000, 3000, 6000};
+    int worst;
+    int all_responses;
+    lengths = '{3000, 3000, 6000, 3000, 3000};
     power_up('{-3, -3, -3, -3}, 4'b0000, '{-1, 3, -1, 0});
     expect_handshake("bound");
 
     // lane pauses, also between a request and its pad
     for (int l = 0; l < 4; l++)
       transmitter[l].pause_percent = 15;
-    for (int mode = 0; mode < 3; mode++) begin
+    for (int mode = 0; mode < READY_MODES; mode++) begin
       responses[mode] = 0;
-      worst_ready[mode] = 0;
+      worst_counted[mode] = 0;
       worst_total[mode] = 0;
     end
-    for (int mode = 0; mode < 3; mode++) begin
+    for (int mode = 0; mode < READY_MODES; mode++) begin
       ready_mode = mode;
       start = cycle;
       while (cycle - start < lengths[mode] / 2) begin
@@ -996,8 +1025,8 @@ module wcob_handshake_tb;
         fail($sformatf("%0d requests still pending %0d cycles after the %s mode", sender.pending(), cycle - start,
                        mode_name(mode)));
       cycles(20);
-      $display("handshake: bound ready %s: %0d responses, worst %0d ready-high cycles, worst %0d cycles in all",
-               mode_name(mode), responses[mode], worst_ready[mode], worst_total[mode]);
+      $display("handshake: bound ready %s: %0d responses, worst %0d counted cycles, worst %0d cycles in all",
+               mode_name(mode), responses[mode], worst_counted[mode], worst_total[mode]);
     end
     ready_mode = 0;
     for (int l = 0; l < 4; l++)
@@ -1005,12 +1034,17 @@ module wcob_handshake_tb;
     for (int l = 0; l < 4; l++)
       $display("handshake: bound link %0d: %0d requests given up, at most %0d outstanding", l, sender.given_up[l],
                sender.most_outstanding[l]);
-    $display("handshake: worst_ready_cycles %0d",
-             worst_ready[0] > worst_ready[1] ? (worst_ready[0] > worst_ready[2] ? worst_ready[0] : worst_ready[2])
-                                             : (worst_ready[1] > worst_ready[2] ? worst_ready[1] : worst_ready[2]));
-    $display("handshake: summary bound: worst ready-high cycles %0d (high), %0d (random), %0d (low), worst total %0d with ready high, %0d responses, bound %0d",
-             worst_ready[0], worst_ready[1], worst_ready[2], worst_total[0],
-             responses[0] + responses[1] + responses[2], bound);
+    worst = 0;
+    all_responses = 0;
+    for (int mode = 0; mode < READY_MODES; mode++) begin
+      if (worst_counted[mode] > worst)
+        worst = worst_counted[mode];
+      all_responses += responses[mode];
+    end
+    $display("handshake: worst_counted_cycles %0d", worst);
+    $display("handshake: summary bound: worst counted cycles %0d (high), %0d (random), %0d (low), %0d (valid), %0d (valid_random), worst total %0d with ready high, %0d responses, bound %0d",
+             worst_counted[0], worst_counted[1], worst_counted[2], worst_counted[3], worst_counted[4],
+             worst_total[0], all_responses, bound);
   endtask
 
   // watchdog
@@ -1026,10 +1060,22 @@ module wcob_handshake_tb;
       test_name = "power_up";
     if (!$value$plusargs("bound=%d", bound))
       bound = 32;
-    $display("handshake: test %s, response bound %0d, sender time-out %s", test_name, bound, time_out ? "on" : "off");
-    for (int mode = 0; mode < 3; mode++) begin
+    // +ready=MODE sets the fabric of the power_up and read_crc runs
+    if ($value$plusargs("ready=%s", ready_name)) begin
+      ready_mode = -1;
+      for (int mode = 0; mode < READY_MODES; mode++)
+        if (mode_name(mode) == ready_name)
+          ready_mode = mode;
+      if (ready_mode < 0) begin
+        fail($sformatf("unknown ready mode %s", ready_name));
+        finish_test();
+      end
+    end
+    $display("handshake: test %s, response bound %0d, sender time-out %s, config_rsp_ready %s", test_name, bound,
+             time_out ? "on" : "off", mode_name(ready_mode));
+    for (int mode = 0; mode < READY_MODES; mode++) begin
       responses[mode] = 0;
-      worst_ready[mode] = 0;
+      worst_counted[mode] = 0;
       worst_total[mode] = 0;
     end
 
