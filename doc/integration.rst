@@ -316,10 +316,12 @@ interface page, section Sender rules. In short:
    set (and clears the bit), and also when the source has had no release
    for 2,000 cycles.
 4. A link has at most two configuration requests outstanding. A request
-   with no response 32 core cycles after the last lane word of its pad,
-   counting only cycles with ``config_rsp_ready`` high, was lost and never
-   carried out. The sender gives it up then, with its own delays added, and
-   ignores a later response whose tag matches no outstanding request.
+   with no response 32 core cycles after the last lane word of its pad, not
+   counting cycles in which ``config_rsp_valid`` is high and
+   ``config_rsp_ready`` is low, was lost and never carried out. The sender
+   may give it up then, adding its own delays and the cycles in which its
+   fabric held back responses that the block offered, and ignores a later
+   response whose tag matches no outstanding request.
 5. After a core reset the sender runs the restart handshake of the section
    Resets above.
 6. Packets start at even flit positions only.

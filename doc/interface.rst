@@ -247,13 +247,15 @@ The block works only with a sender that keeps these rules.
 4. A link has at most two configuration requests outstanding. A request is
    outstanding from the request until its response, or until the sender
    gives it up. The sender may give a request up once the response time of
-   the section Configuration registers has passed without its response
-   (32 core cycles with ``config_rsp_ready`` high, from the last lane word
-   of the pad after the request), adding its own delays to the lanes and
-   back from the response port. A request given up was never carried out
-   and may be sent again. The sender uses a tag again on a link only once
-   no response with that tag can still reach it, and ignores a response
-   whose tag matches no outstanding request.
+   the section Configuration registers has passed without its response (32
+   core cycles from the last lane word of the pad after the request, not
+   counting cycles in which ``config_rsp_valid`` is high and
+   ``config_rsp_ready`` is low). It adds its own delays to the lanes and
+   back from the response port, and the cycles in which its fabric held
+   back a response that the block offered. A request given up was never
+   carried out and may be sent again. The sender uses a tag again on a link
+   only once no response with that tag can still reach it, and ignores a
+   response whose tag matches no outstanding request.
 5. After a core reset the block sends a release message with count 0 for
    each source, sources 0 to 15 in order. When the sender sees the first of
    them, it forgets all unreleased stores and starts every source at sequence
@@ -347,7 +349,11 @@ A request waits while the queue holds two responses, including the cycle in
 which one of them leaves.
 
 A request that a link decodes is answered within 32 core cycles, not
-counting cycles in which ``config_rsp_ready`` is low. The time runs from the
+counting cycles in which ``config_rsp_valid`` is high and
+``config_rsp_ready`` is low, in which the fabric holds back a response
+that the block offers. A cycle in which no response is offered counts
+whatever ``config_rsp_ready`` is, so the time runs out also where the
+fabric raises ready only while a response is offered. The time runs from the
 rising ``rx_clk`` edge that captures the last lane word of the pad after the
 request to the edge at which its response is transferred. A request that has
 no response by then was lost on its link, was never carried out, and will

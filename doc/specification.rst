@@ -360,9 +360,13 @@ to a CRC error, or in a flit that an alignment loss drops) and then gets no
 response. The sender learns of the loss only by waiting, so the block
 states a response time: a decoded request is answered within 32 core
 cycles of the last lane word of the pad after it, not counting cycles in
-which ``config_rsp_ready`` is low. The time runs from the pad because the
-decoder takes a one-flit packet only once the flit after it has arrived. With
-``config_rsp_ready`` high the stages add up as below.
+which ``config_rsp_valid`` is high and ``config_rsp_ready`` is low, that
+is, cycles in which the fabric holds back a response that the block
+offers. The sender cannot see ``config_rsp_ready``, so the count leaves out
+only cycles that its side knows and adds to its own delays. The time runs
+from the pad because the decoder takes a one-flit packet only once the flit
+after it has arrived. With ``config_rsp_ready`` high the stages add up as
+below.
 
 ============================================== =========================================
 stage                                          worst, core cycles
@@ -378,13 +382,18 @@ response queue to the transfer                 1
 total                                          24
 ============================================== =========================================
 
-The stated 32 cycles leave 8 cycles of margin. In a cycle in which
-``config_rsp_ready`` is low, no response leaves, so the count stops. Stages
-ahead of the response queue go on in such cycles, and the queue drains one
-response in every cycle in which it is high. The handshake check
-(``make check-handshake``) sends two requests per link on all four links
-with ready high, at random and high one cycle in ten, and the worst response
-took 16 counted cycles.
+The stated 32 cycles leave 8 cycles of margin. A request waits on the
+response queue only while the queue holds two responses. The queue reaches
+two only at the end of a cycle in which it offered a response that the
+fabric held back, which the count leaves out, and in the next counted cycle
+one response leaves. A cycle in which no response is offered holds nothing
+back, so it counts whatever ``config_rsp_ready`` is, and the time runs out
+also where the fabric raises ready only while a response is offered, as it
+may. The handshake check (``make check-handshake``) sends two requests per
+link on all four links with ready always high, high at random in half the
+cycles and in one cycle of ten, high only in cycles in which
+``config_rsp_valid`` is high, and high only in such cycles at random in
+half of them. The worst response took 16 counted cycles (commit cb24bb4).
 
 Resets, scan and clock gating
 -----------------------------

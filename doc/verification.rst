@@ -377,48 +377,61 @@ Handshake check
 its own phase, and powers up as the integration notes say: lane resets
 released with the lanes sending words, then ``core_rst_n``. Its sender keeps
 sender rules 4 and 5 as the interface states them and nothing more. It gives
-a request up once 32 cycles with ``config_rsp_ready`` high have passed since
-the last lane word of the pad after it, which it knows exactly because it
-drives the lanes. Tags count up per link, and a response with a tag that
+a request up once 32 counted cycles have passed since the last lane word of
+the pad after it, counting every cycle but those in which
+``config_rsp_valid`` is high and ``config_rsp_ready`` is low. It knows both
+exactly because it drives the lanes and the fabric itself, so it adds no
+delay of its own. Tags count up per link, and a response with a tag that
 matches no outstanding request is counted as late and ignored. A monitor
 beside the sender times every response, whether or not the sender gave its
 request up.
 
-========= ======================================================================================
-run       what it checks
-========= ======================================================================================
-power_up  the first restart and read on each link go out at the first count-0 message and are
-          lost to the marker search, with the marker 1 to 3 flits before the pin rises, 8 to
-          200 flits before, and at random. Every link must show its restart bit within 870
-          cycles (two marker periods) of the first count-0 message, and then 96 stores on four
-          links must be released and leave on the home ports
-read_crc  the first ``LINK_STATUS`` read that reaches an aligned link has a bad CRC, on link 0
-          after the search, on link 1 with its restart taken, and on link 2 with the restart
-          lost and a marker between restart and read. ``CRC_ERRORS`` must read 1, 1, 1 and 0,
-          and the stores must flow as in power_up
-bound     two requests outstanding on every link, in the second half of each part all eight
-          in the same flit positions, with ``config_rsp_ready`` always high, random at 50%
-          and high one cycle in ten, and lanes pausing before 15% of the flits, also between a
-          request and its pad. Every response must meet the 32-cycle bound
-========= ======================================================================================
+============== =================================================================================
+run            what it checks
+============== =================================================================================
+power_up       the first restart and read on each link go out at the first count-0 message and
+               are lost to the marker search, with the marker 1 to 3 flits before the pin
+               rises, 8 to 200 flits before, and at random. Every link must show its restart
+               bit within 870 cycles (two marker periods) of the first count-0 message, and
+               then 96 stores on four links must be released and leave on the home ports.
+               ``config_rsp_ready`` is always high
+read_crc       the first ``LINK_STATUS`` read that reaches an aligned link has a bad CRC, on
+               link 0 after the search, on link 1 with its restart taken, and on link 2 with
+               the restart lost and a marker between restart and read. ``CRC_ERRORS`` must
+               read 1, 1, 1 and 0, and the stores must flow as in power_up
+power_up_valid power_up with a fabric that raises ``config_rsp_ready`` only in cycles in which
+               ``config_rsp_valid`` is high, so no cycle holds ready high while the handshake's
+               requests are lost
+read_crc_valid read_crc with that fabric
+bound          two requests outstanding on every link, in the second half of each part all
+               eight in the same flit positions, with ``config_rsp_ready`` always high, high at
+               random in half the cycles, high in one cycle of ten, high only in cycles with
+               ``config_rsp_valid`` high, and high only in such cycles at random in half of
+               them, and lanes pausing before 15% of the flits, also between a request and its
+               pad. Every response must meet the 32-cycle bound
+============== =================================================================================
 
-``scripts/handshake_check.sh`` runs the three, then the bound run again with
+``scripts/handshake_check.sh`` runs the five, then the bound run again with
 a bound one cycle below the worst response it measured, which must fail.
 ``make check-handshake``, which CI runs, runs it on release 1.1's RTL and on
-the patched RTL of release 1.2, and once more with
-``tests/cases/handshake_no_timeout.patch``. That patch turns the sender's
-time-out off, which is the sender of the rules before the time-out, and
-power_up and read_crc must then fail with a link that never showed its
-restart bit. They do: all four links hang with their first read
-outstanding. The whole target takes about 25 seconds.
+the patched RTL of release 1.2, and twice more on copies of the bench.
+``tests/cases/handshake_no_timeout.patch`` turns the sender's time-out off,
+and power_up and read_crc must then fail with a link that never showed its
+restart bit. ``tests/cases/handshake_ready_count.patch`` leaves every cycle
+with ``config_rsp_ready`` low out of the count, whether or not a response
+is offered; power_up must still pass, and power_up_valid and read_crc_valid
+must fail with a link that never showed its restart bit. In both copies all
+four links hang with their first read outstanding. The whole target takes
+about a minute.
 
-On the commit that added the check, both RTLs gave the same figures. The
-restart bit showed 141 to 470 cycles after the first count-0 message in
-power_up and within 510 cycles in read_crc. The bound run timed 2,451
-responses, and the worst took 16 counted cycles with ready high (16 cycles
-in all), 12 at random and 10 at one in ten. No late response came in any
-passing run. With a bound of 15 the monitor failed on a response of 16
-cycles, as it must.
+On commit cb24bb4 both RTLs gave the same figures. The restart bit showed
+141 to 470 cycles after the first count-0 message in power_up and
+power_up_valid, and within 510 cycles in read_crc and read_crc_valid. The
+bound run timed 4,354 responses. The worst took 16 counted cycles with
+ready always high (16 cycles in all), and 15 with each of the other four
+fabrics (at most 215 cycles in all, with ready high in one cycle of ten).
+No late response came in any passing run. With a bound of 15 the monitor
+failed on a response of 16 cycles, as it must.
 
 Partition bench
 ---------------
