@@ -117,7 +117,7 @@ clean-top:
 
 # project checks that need no layout
 
-.PHONY: latency check-reset-x check-slot-reuse check-handshake check-decode-proof check-scan-cases check-scan-link signoff-bench \
+.PHONY: latency check-reset-x check-slot-reuse check-handshake probe-giveup check-decode-proof check-scan-cases check-scan-link signoff-bench \
 	signoff-early ci
 
 latency:
@@ -150,6 +150,13 @@ check-handshake: $(ECO_SRC)/patched
 	grep -q '^handshake: power_up passed: ' build/checks/handshake/ready_count.log
 	grep -q '^handshake: power_up_valid failed: link [0-3] never showed its restart bit' build/checks/handshake/ready_count.log
 	grep -q '^handshake: read_crc_valid failed: link [0-3] never showed its restart bit' build/checks/handshake/ready_count.log
+
+# Times each configuration request that the top-level bench's sender gives
+# up, by the count of sender rule 4, on both releases' bench and RTL. It
+# measures and judges nothing, so CI does not run it.
+probe-giveup: $(ECO_SRC)/patched
+	scripts/giveup_probe.py --out build/checks/giveup_probe/release_1_1
+	scripts/giveup_probe.py --rtl $(ECO_SRC)/rtl --tb $(ECO_SRC)/tb --out build/checks/giveup_probe/release_1_2
 
 # The decoder with its header CRC result reloaded in every cycle equals the
 # decoder as written, and a decoder that never loads it does not
