@@ -45,20 +45,24 @@ read is answered with the bit clear or given up after 150 cycles, and sends
 nothing else on the link meanwhile. Before the model cases were added it kept
 sending restarts while its read was outstanding, which rule 5 forbids.
 
-The 150 cycles count from the cycle in which the sender chose the packet,
-and every handshake of the twelve runs has ``config_rsp_ready`` high, so
-they cover the response time of sender rule 4 (32 cycles) with room for
-the lanes. Requests sent in a run's lossy stretch are given up after 1,500
-cycles, and older requests once a younger one on the link is answered, at
-77 counted cycles or more. Two places do not keep rule 4. The config run
-breaks it on purpose with its six-request sweep and its injected requests.
-At the second reset of the core_reset run the sender drops every request
-sent before the reset as soon as it sees the count-0 messages, which gave
-up four ``SCRATCH`` reads after 26 cycles with ``config_rsp_ready`` high,
-below the 32 that the rule asks for. The reset had cleared them, so nothing
-follows from it in that run, but a sender that keeps the rules waits the
-full response time. These figures come from an instrumented scratch copy of
-the sender.
+The 150 cycles count from the cycle in which the sender chose the packet.
+Requests sent in a run's lossy stretch are given up after 1,500 cycles, and
+older requests once a younger one on the link is answered. At the second
+reset of the core_reset run, and at the reset in release 1.2's gap run, the
+sender drops every request sent before the reset as soon as it sees the
+count-0 messages. ``make probe-giveup`` (``scripts/giveup_probe.py``) times
+each request given up from the last lane word of its pad, counted as sender
+rule 4 counts. On commit 70f024b, with the simulator's default seed, every
+request given up had waited more than the 32 counted cycles of rule 4. The
+fewest were 35, for four ``SCRATCH`` reads at the second reset of core_reset
+(65 cycles after the sender chose them). The others were 75 in the recovery
+run, 96 for a ``LINK_STATUS`` read, 166 in release 1.2's gap run and 940 in
+the lane_reset run. Both releases gave the same figures in the runs they
+share. The pads of four reads in core_reset and of one request in recovery
+never reached their links whole (lanes muted, or restarted under the
+request), so no response time ran for them. The crc and config runs inject
+packets past the sender, and the config run also breaks rule 4 on purpose
+with its six-request sweep.
 
 The transmitter asks the sender for a packet at every even position but 0.
 The sender answers, in this order, with a packet that the run injects, with
@@ -539,6 +543,14 @@ Not checked
   turn, which the design does not promise. Probe copies of the bench with other
   random streams failed it (first five from links 3, 0, 2, 3, 0) with every
   other check passing. The signed-off seed passes.
+- The recovery run with other random streams. Run alone in the simulator of
+  tools/ with seeds 1 to 29 on release 1.1's RTL and bench, unchanged at
+  commit 70f024b, it failed with 8 of them. With seeds 7, 10, 11, 13, 18,
+  21 and 23, ``SLOT_DROPS`` read 53 to 121 instead of 1 after the late copy
+  of the quiet source's committed store. With seeds 13, 16 and 21, that
+  source's lost last store was released without a time-out resend. The
+  default seed passes. Whether the bench's expectations or the design cause
+  these failures is not known: neither was looked into.
 
 Coverage and mutants
 --------------------

@@ -139,7 +139,7 @@ met.
 | closed | open |
 |---|---|
 | release 1.2: change reviewed and specified, RTL and bench patches, mutants and coverage on the patch, ECO with 569 cells added and equivalence proved, targets met but one | release 1.2: the whole run from a clean checkout and the release bars; target "no start cell removed" missed by the 114 dead cells that the ECO's sweep removes |
-| configuration time-out: sender rules 4 and 5, the stated response time, the handshake check on both releases' RTL with five fabrics, one of which raises `config_rsp_ready` only while a response is offered (worst response 16 of 32 counted cycles, restart bit 141 to 470 cycles after the first count-0 message, commit cb24bb4), and the store protocol model with two losses of any packet per link | the locked top-level bench's sender gives up four requests at the second core reset of its core_reset run after 26 counted cycles, below the 32 that rule 4 now asks for (`doc/verification.rst`) |
+| configuration time-out: sender rules 4 and 5, the stated response time, the handshake check on both releases' RTL with five fabrics, one of which raises `config_rsp_ready` only while a response is offered (worst response 16 of 32 counted cycles, restart bit 141 to 470 cycles after the first count-0 message, commit cb24bb4), the top-level bench's sender waiting at least 35 counted cycles before it gives a request up (`make probe-giveup`, commit 70f024b), and the store protocol model with two losses of any packet per link | the top-level bench's recovery run fails its own checks with 8 of the seeds 1 to 29, not looked into; the default seed passes (`doc/verification.rst`) |
 | documents: request spacing per link, lane reset timing and width, the shared output buffer, the stated basis of the link queue depth | the link queue depth of 6 was chosen toward the partition's cell estimate, and depth 4 measures the same throughput: about 2,000 cells per partition that the throughput does not need (`doc/specification.rst`, Link partition) |
 | specification, interface, review record, protocol models | release 1.1 target missed: top cells 67,126 against 60,500 (best trial 65,843), from long wires between the SRAM row, the commit area and the partitions, and hold padding by the route stage's setup repair |
 | RTL of both levels, testbench with twelve runs and a partition bench, coverage, mutants, slot reuse check and decoder proof, all in CI | release 1.1 target missed: top power 28.83 mW against release 1.0's 28.29 mW (best trial 28.37 mW), from registers sized up by setup repair and longer clock leaves |
@@ -170,6 +170,7 @@ sign-off run. Other targets:
 | `make link`, `make top` | synthesis, floorplan and placement of a level, with its checks |
 | `make model` | the two Murphi protocol models and their five broken variants (needs `apt-get install rumur`, about 3.5 minutes), outside CI |
 | `make latency` | lane-to-core latency at the extreme lane phases, `build/reports/latency.rpt` |
+| `make probe-giveup` | the counted cycles at which the top-level bench's sender gives each configuration request up, on both releases (about 1.5 minutes, measures only), outside CI |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off command on the partition, release 1.1's top and the ECO, the project's reports and checks on the ECO, and `make handoff`; 3 hours 18 minutes for commit d9dc54a, before the ECO's stages and its own sign-off (about 2 h 40 min) were added |
 | `make eco-src`, `make synth-eco`, `make patch-eco`, `make layout-eco`, `make gds-eco` | the release 1.2 ECO stage by stage: the patched copy, its synthesis, the patch, the two layout rounds and finish, the GDS |
 | `make equiv-eco`, `make check-eco` | the ECO's netlist proved equal to the patched RTL, and its floorplan and scan check |
