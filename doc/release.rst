@@ -35,9 +35,10 @@ What changed
   block now states a response time of 32 core cycles from the last lane
   word of the pad after a request, not counting cycles in which the fabric
   holds back a response that the block offers, and the sender gives a
-  request up after it and sends the next restart and read. Responses are told apart by tag. The
-  hardware is unchanged, so the rules hold for release 1.1 as well, and
-  ``make check-handshake`` runs on both releases' RTL.
+  request up after it and sends the next restart and read. Responses are
+  told apart by tag. The hardware is unchanged, so the rules hold for
+  release 1.1 as well, and ``make check-handshake`` runs on both releases'
+  RTL.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
